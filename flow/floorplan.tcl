@@ -35,5 +35,8 @@ tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_di
 # PINS
 source [file join $flow_dir $level pins.tcl]
 
+# PORT BUFFERS
+source [file join $flow_dir port_buffers.tcl]
+
 write_db [file join $build_dir 1_floorplan.odb]
 write_def [file join $build_dir 1_floorplan.def]

@@ -32,9 +32,9 @@ set clock_port clk                            ;# at the north centre
 set supply_pin_layer M6
 set rail_width 0.018
 set m5_width 0.12
-set m5_pitch 5.4
+set m5_pitch 2.7
 set m6_width 0.288
-set m6_pitch 5.4
+set m6_pitch 3.6
 
 # SCAN
 set scan_chains {clk 8}                      ;# chains per clock
