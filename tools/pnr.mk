@@ -33,7 +33,7 @@ endef
 
 PNR_TECH_LISTS = $(addprefix $(TECH_DIR)/,lef.txt dont_use.txt liberty_SS.txt liberty_TT.txt liberty_FF.txt)
 PNR_BLOCK_VIEWS := $(BUILD)/ntb_port/ntb_port.lef $(foreach corner,slow typical fast,$(BUILD)/ntb_port/ntb_port.$(corner).lib)
-pnr_inputs = $(ROOT)/flow/setup.tcl $(ROOT)/flow/wires.tcl $(sort $(wildcard $(ROOT)/flow/$(1)/*.tcl)) \
+pnr_inputs = $(ROOT)/flow/setup.tcl $(ROOT)/flow/wires.tcl $(ROOT)/flow/port_buffers.tcl $(sort $(wildcard $(ROOT)/flow/$(1)/*.tcl)) \
   $(ROOT)/constraints/$(1).func.sdc $(PNR_TECH_LISTS) $(if $(filter ntb_top,$(1)),$(PNR_BLOCK_VIEWS))
 pnr_env = LEVEL=$(1) BUILD_ROOT=$(BUILD) TECH_DIR=$(TECH_DIR) THREADS=$(PNR_THREADS) \
   NETLIST=$(BUILD)/$(1)/synth.v SDC=$(ROOT)/constraints/$(1).func.sdc
