@@ -280,9 +280,10 @@ result [expr {[llength $intruders] == 0}] keep_out \
   "[llength $intruders] cells within $macro_halo um of a macro [lrange $intruders 0 2]"
 
 # PARTITIONS
-# In a row along the south edge, all R0, with channels of at most
-# block_channel between them.
+# In a row along the south edge, above the band of port buffers where the
+# level has one, all R0, with channels of at most block_channel between them.
 if {[llength $block_masters] > 0} {
+  set partition_y0 [expr {$core_y0 + ([info exists port_band] ? $port_band : 0.0)}]
   set row {}
   foreach box $macro_boxes {
     lassign $box name x0 y0 x1 y1
@@ -298,8 +299,8 @@ if {[llength $block_masters] > 0} {
     if {[lindex [dict get $placed components $name] 4] ne "N"} {
       lappend problems "$name not R0"
     }
-    if {abs($y0 - $core_y0) > $epsilon} {
-      lappend problems "$name off the south edge"
+    if {abs($y0 - $partition_y0) > $epsilon} {
+      lappend problems [format "%s at y %.3f, not %.3f" $name $y0 $partition_y0]
     }
   }
   for {set index 1} {$index < [llength $row]} {incr index} {

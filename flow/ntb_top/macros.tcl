@@ -21,7 +21,7 @@ set first_x [expr {ceil($core_x0 / $block_grid - 1e-6) * $block_grid}]
 set index 0
 foreach name $partitions {
   set x [expr {$first_x + $index * $block_pitch}]
-  place_macro -macro_name $name -location [list $x $core_y0] -orientation R0 -exact
+  place_macro -macro_name $name -location [list $x [expr {$core_y0 + $port_band}]] -orientation R0 -exact
   incr index
 }
 

@@ -1,5 +1,6 @@
-# The partitions stand in a row along the south edge, and the strip above
-# them holds the LUTs, the translation and the AXI slave.
+# The partitions stand in a row above a band of rows along the south edge,
+# which holds the port buffers, and the strip above them holds the LUTs, the
+# translation and the AXI slave.
 foreach lib [[ord::get_db] getLibs] {
   set site [$lib findSite $site_name]
   if {$site ne "NULL"} break
@@ -23,7 +24,7 @@ set block_height [expr {double([$block_master getHeight]) / $dbu}]
 set block_pitch [expr {floor(($block_width + $block_channel) / $block_grid) * $block_grid}]
 set count [llength $partitions]
 set core_width [expr {($count - 1) * $block_pitch + $block_width + $block_grid}]
-set core_height [expr {$block_height + $strip_height}]
+set core_height [expr {$port_band + $block_height + $strip_height}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set rows [expr {int(ceil($core_height / $row_height))}]
 

@@ -42,6 +42,112 @@ foreach bterm [$block getBTerms] {
   lappend placed_ports $name
 }
 
+# PORT BUFFERS
+# Each rx and crd port would join a partition pin with no cell of the top
+# between them. Each gets a buffer of its own in the band of rows below the
+# partitions: in the row and at the site nearest the partition's pin that the
+# taps and the buffers placed before it leave free, fixed there and kept
+# through the repairs.
+proc first_overlap {intervals x width} {
+  # intervals: sorted, disjoint {start end} pairs in database units
+  set index [lsearch -bisect -integer -index 0 $intervals [expr {$x + $width - 1}]]
+  if {$index >= 0 && [lindex $intervals $index 1] > $x} {
+    return $index
+  }
+  return -1
+}
+proc free_site {intervals x width origin step low high direction} {
+  while {$x >= $low && $x + $width <= $high} {
+    set index [first_overlap $intervals $x $width]
+    if {$index < 0} {
+      return $x
+    }
+    if {$direction > 0} {
+      set end [lindex $intervals $index 1]
+      set x [expr {$origin + (($end - $origin + $step - 1) / $step) * $step}]
+    } else {
+      set start [lindex $intervals $index 0]
+      set x [expr {$origin + (($start - $width - $origin) / $step) * $step}]
+    }
+  }
+  return ""
+}
+set buffer_width [[[ord::get_db] findMaster $port_buffer_master] getWidth]
+set band_top [expr {round(($core_y0 + $port_band) * $dbu)}]
+set band_rows {}
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  if {$row_y < $band_top} {
+    set row_box [$row getBBox]
+    set intervals {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+        continue
+      }
+      set box [$inst getBBox]
+      if {[$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+        lappend intervals [list [$box xMin] [$box xMax]]
+      }
+    }
+    lappend band_rows [list $row [lsort -integer -index 0 $intervals]]
+  }
+}
+if {[llength $band_rows] == 0} {
+  error "no rows below the partitions for the port buffers"
+}
+set buffered {}
+foreach name $placed_ports {
+  if {![regexp {^(rx|crd)[0-9]+_} $name]} {
+    continue
+  }
+  set box [[$block findBTerm $name] getBBox]
+  lappend buffered [list $name [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+foreach item [lsort -integer -index 1 $buffered] {
+  lassign $item name pin_x
+  set best ""
+  set row_index 0
+  foreach entry $band_rows {
+    lassign $entry row intervals
+    set row_box [$row getBBox]
+    set origin [lindex [$row getOrigin] 0]
+    set step [$row getSpacing]
+    set want [expr {$origin + (($pin_x - $buffer_width / 2 - $origin) / $step) * $step}]
+    foreach direction {1 -1} {
+      set x [free_site $intervals $want $buffer_width $origin $step [$row_box xMin] [$row_box xMax] $direction]
+      if {$x ne "" && ($best eq "" || abs($x - $want) < [lindex $best 0])} {
+        set best [list [expr {abs($x - $want)}] $row_index $x]
+      }
+    }
+    incr row_index
+  }
+  if {$best eq ""} {
+    error "no free site in the band for the buffer of $name"
+  }
+  lassign $best -> row_index x
+  lassign [lindex $band_rows $row_index] row intervals
+  set bterm [$block findBTerm $name]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell $port_buffer_master \
+    -buffer_name port_buffer -net_name port_buffer
+  set buffer ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $port_buffer_master} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq ""} {
+    error "no buffer on the net of $name after insert_buffer"
+  }
+  $buffer setOrient [$row getOrient]
+  $buffer setLocation $x [lindex [$row getOrigin] 1]
+  $buffer setPlacementStatus FIRM
+  $buffer setDoNotTouch 1
+  set position [expr {[lsearch -bisect -integer -index 0 $intervals $x] + 1}]
+  set intervals [linsert $intervals $position [list $x [expr {$x + $buffer_width}]]]
+  lset band_rows $row_index 1 $intervals
+}
+puts "port buffers: [llength $buffered] in [llength $band_rows] rows"
+
 # CONTROL, CLOCKS AND TEST
 # The west edge pins stay beside the strip, where the AXI slave and the
 # configuration bridge sit.

@@ -6,6 +6,7 @@ set macro_masters {fakeram_256x64 fakeram7_256x32}
 set block_channel 8.0                         ;# at most, between partitions
 set block_grid 0.576                          ;# common x pitch of M3, M5 and M7 tracks
 set strip_height 55.0                         ;# north strip above the partitions
+set port_band 4.32                            ;# rows south of the partitions for the port buffers
 
 # MACROS
 set address_lut_master fakeram_256x64
@@ -13,6 +14,7 @@ set requester_lut_master fakeram7_256x32
 set lut_channel 10.8                          ;# pin channel between the two LUTs of a port
 set lut_north_gap 5.4                         ;# egress output registers above the LUTs
 set macro_halo 1.08
+set port_buffer_master BUFx2_ASAP7_75t_R
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R
@@ -31,17 +33,14 @@ set clock_port clk                            ;# at the north centre
 set supply_pin_layer M9
 set rail_width 0.018
 set m5_width 0.12
-set m5_pitch 5.4
+set m5_pitch 2.7
 set m6_width 0.288
-set m6_pitch 5.4
+set m6_pitch 3.6
 set m7_width 0.544
 set m7_pitch 10.8
 set m7_block_pitch 5.4                        ;# over the partitions
-set mesh_width 1.6                            ;# M8 and M9
-set mesh_pitch 25.0
-set bank_mesh_width 2.0                       ;# M8 over the partitions' bank bands
-set bank_mesh_pitch 8.0
-set bank_band {6.5 73.7}                      ;# below each partition's north edge
+set mesh_width 2.0                            ;# M8 and M9, the widest the rules allow
+set mesh_pitch 6.4                            ;# 1.2 um between the straps of the two rails
 
 # SCAN
 set scan_chains {clk 3 aclk 1}                ;# chains per clock
