@@ -93,6 +93,18 @@ set supply_volts 0.63
 set_pdnsim_net_voltage -net VDD -voltage $supply_volts
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 
+# CELLS PLACED AT THE FLOORPLAN
+# The floorplan gives a port that drives logic a buffer at the port, outside
+# the rows and off the grid until placement moves it. Such a cell would stop
+# the solver on its open supply pins, so the analysis takes every standard cell
+# that is merely placed as not yet placed. Taps and the top's port buffers in
+# their band are fixed and stay.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus NONE
+  }
+}
+
 # LOADS
 # Macros draw the limits' figures. A partition draws what its own early run
 # summed for it. Cells are not placed yet and draw nothing.
@@ -227,13 +239,14 @@ foreach net $nets {
     lappend options -vsrc [dict get $source_files $net]
   }
   if {[catch {tee -variable text -quiet [list analyze_power_grid {*}$options]} message]} {
-    verdict $net 0 "the solver stopped: [lindex [split $message \n] 0]"
+    # A stopped solver is a failure that no pending row covers.
+    verdict ${net}_run 0 "the solver stopped: [lindex [split $message \n] 0]"
     continue
   }
   puts $text
   if {![regexp {Total power\s*:\s*(\S+) W} $text -> solved_w]
       || ![regexp {Worstcase IR drop\s*:\s*(\S+) V} $text -> drop_volts]} {
-    verdict $net 0 "no figures in the solver's report"
+    verdict ${net}_run 0 "no figures in the solver's report"
     continue
   }
 
