@@ -524,9 +524,16 @@ Top floorplan
 The top was planned near 900 x 200 um, 4.5:1. Its outline is derived from the partition's outline,
 and the first placement gave 875.18 x 190.89 um (4.58:1).
 
-- The four partitions stand in a row along the south edge, all R0. Their origins stay on the 0.576 um
-  pitch that the M3, M5 and M7 tracks share, at the widest channel that does not exceed 8 um, which
-  was 7.70 um at the first placement. The core is 1.08 um from the die edge.
+- The four partitions stand in a row along the south edge, all R0, above a band of 16 rows (4.32 um).
+  Their origins stay on the 0.576 um pitch that the M3, M5 and M7 tracks share, at the widest channel
+  that does not exceed 8 um, which was 7.70 um at the first placement. The core is 1.08 um from the
+  die edge.
+- The band holds a BUFx2 for each of the 2,660 ``rx`` and ``crd`` ports, which would otherwise join a
+  partition pin with no cell of the top between them. The floorplan puts each in the row and at the
+  free site nearest the partition's pin, fixed there and kept through the repairs. Without the band
+  the partitions sat on the core's south edge, and hold buffers put on these nets in the channels
+  failed global routing (run r06). The band makes the core 4.32 um taller (Outline in the run
+  records).
 - A north strip of 55 um holds, above each partition, its two LUT macros (42 um high) and its
   ``ntb_xlate``, with the egress registers on the north edge and the ``tx`` pins above the partition's
   own.
@@ -569,12 +576,14 @@ Clock trees
 Power plan
 ----------
 
-- In the partition, M1 and M2 carry the follow-pin rails, with M5 vertical and M6 horizontal straps
-  over the whole outline, macros included, since the macros' supply pins are M4 stripes. The M6 straps
-  are the partition's supply pins, and nothing goes above M6.
+- In the partition, M1 and M2 carry the follow-pin rails, with M5 vertical straps (0.12 um, a pair
+  every 2.7 um) and M6 horizontal straps (0.288 um, a pair every 3.6 um) over the whole outline,
+  macros included, since the macros' supply pins are M4 stripes. The M6 straps are the partition's
+  supply pins, and nothing goes above M6.
 - At the top, the strip has the same rails and M5 and M6 straps, M7 vertical straps run among the M7
-  signals, and M8 and M9 form a mesh. A macro grid over each partition joins M7 to the partition's M6
-  straps.
+  signals, and M8 and M9 form a mesh of 2.0 um straps, the widest that the rules allow, a pair every
+  6.4 um, which leaves the 1.2 um between the rails that wide straps need. M8 and M9 carry no
+  signals. A macro grid over each partition joins M7 to the partition's M6 straps and to the mesh.
 
 The 3% static drop allowed on each rail is shared out, because the drops of the two levels add:
 
@@ -591,9 +600,10 @@ analysis each 128 x 64, 256 x 64 and 256 x 32 macro draws 2.5 mW and each 256 x 
 is 46.5 mW of macro power in each partition and 20 mW in the strip. The cells' power comes from the
 workload run's activity.
 
-The sixteen data banks draw 40 mW in about 6,000 um2 (6.7 W/mm2), several times the die's average.
-The M8 and M9 straps over each bank band are therefore wider and the M7 pitch tighter there. We run
-the top's drop first on the floorplan's grid with the macro powers, before placement. The partition
+The sixteen data banks draw 40 mW in about 6,000 um2 (6.7 W/mm2), several times the die's average,
+and sign-off counts each partition at about 181 mW over 28,000 um2 (6.4 W/mm2). The M7 pitch is
+therefore tighter over the partitions, and the mesh covers about 60% of M8 and M9. We run the top's
+drop first on the floorplan's grid with the macro powers, before placement. The partition
 share is small because the partition's own drop was estimated near 0.2% in the design review, while
 the top's drop over the banks is the larger risk.
 
@@ -601,16 +611,16 @@ IR drop
 ~~~~~~~
 
 We model the chip's bump array as a bump for each rail every 50 um in both directions, each with a
-16 um pad. The array is aligned with the top's M9 straps so that every pad lies over a strap of its
-own rail. VDD pads stand on the straps at x = 18.58 um and every 50 um after it, in rows from
-y = 12.5 um, and VSS pads on the straps at x = 6.08 um and every 50 um after it, in rows 25 um higher.
-That gives 72 pads a rail. Because the straps of one rail are 25 um apart, a pad off these columns
-can miss its rail's straps altogether, so the chip's bump map must keep this alignment.
+16 um pad. VDD pads stand in columns from the first VDD strap of M9 (x = 5.28 um) and every 50 um
+after it, in rows from y = 12.5 um, and VSS pads in columns from the first VSS strap (x = 2.08 um),
+in rows 25 um higher. That gives 72 pads a rail. The straps of one rail are 6.4 um apart, so a 16 um
+pad lies over two or three straps of its own rail wherever the chip's bumps fall.
 
 - The top is fed from the pads. The early analysis takes each pad as a 16 um square source on M9.
   Sign-off takes points, the two ends and the middle of the M9 strap under each pad, which the
   top's sign-off configuration lists.
-- A partition is fed at its M6 supply pins, which the top's M7 straps cross every 5.4 um.
+- A partition is fed at its M6 supply pins, which the top's M7 straps cross every 5.4 um. Its own
+  sign-off feeds it over all of its M6 straps.
 - The supply is 0.63 V (SS). M8 and M9 take the extraction rules' resistance, since the platform
   gives them none.
 

@@ -51,3 +51,14 @@ Changes after the freeze
 Commit dca5e59 changed checks only: the bench takes credit returns once the reset has acted, and
 each module's assertions start at its first reset (`runs/r14_trials.rst`). The assertions' start flag
 drives no output, so synthesis removes it and the netlists stay as they were.
+
+Run r15 changed the layouts and no RTL (`runs/r15_grid.rst`): the partition's and the top's M5 and
+M6 straps are denser, the top's M8 and M9 mesh is made of 2.0 um straps a pair every 6.4 um, and
+the top's partitions stand on a band of 16 rows that holds the port buffers. The partition's outline
+is unchanged. The top's core grows by the band:
+
+============  ====================  ===========  ====================  ===========  ============
+level         die (um)              die (um2)    core (um)             core (um2)   aspect
+============  ====================  ===========  ====================  ===========  ============
+ntb_top       875.07 x 194.94       170,586.1    872.91 x 192.78       168,279.6    4.49 : 1
+============  ====================  ===========  ====================  ===========  ============
