@@ -640,27 +640,30 @@ partition  early, power stage of run r10          46.5 mW   0.57%    0.55%    0.
 top        early, power stage of run r13          206 mW    1.68%    1.76%    2.5%   passes
 partition  sign-off, final layout of run r11      181 mW    1.60%    1.31%    0.5%   fails
 top        sign-off, final layout of run r12      57.8 mW   3.34%    2.98%    2.5%   fails
-top        as above, each partition at 181 mW     782 mW    6.75%    8.57%    2.5%   fails
 partition  sign-off, trial r14, M5 at 2.7 um      181 mW    0.59%    0.57%    0.5%   fails
+partition  early, power stage of run r15          46.5 mW   0.13%    0.14%    0.5%   passes
+top        early, power stage of run r15          206 mW    0.29%    0.33%    2.5%   passes
+partition  sign-off, final layout of run r15      180 mW    0.45%    0.46%    0.5%   passes
 =========  =====================================  ========  =======  =======  =====  =======
 
-The last row set the partition's power in a copy of the configuration. Without partitions, the
-top's worst point is a LUT, whose 5.7 mW there counts its Liberty power and the limits' figure.
+Without partitions, the top's worst point on the r12 layout was a LUT, whose 5.7 mW there counts its
+Liberty power and the limits' figure.
 
-In the partition the drop sits at the data banks. Each bank is crossed by a single M5 strap of each
-rail, and the M5 to M6 vias above it carry 0.65 mA each. In trials on the floorplan, a macro grid
-with M5 straps at 2.7 um over the macros took the early figure to 0.33%, and M5 at 2.7 um over the
-whole partition to 0.19%. On a routed layout with the second (trial r14), sign-off read 0.59% and
-0.57%, so M5 alone does not meet the share. With M6 at 2.7 um as well the early figure was 0.11%.
+In the partition the drop sat at the data banks. The current of each SRAM leaves its M4 supply
+stripes through the M5 straps that cross it and runs along those 0.12 um straps to the next M6
+strap, and that run along M5 was most of the drop. Run r15 puts a pair of M5 straps every 2.7 um and
+a pair of M6 straps every 3.6 um over the whole partition, which routed with no violation. Wider M6
+straps changed little, M5 or M6 denser still crowded the signals that cross the banks (with M5 and
+M6 both at 2.7 um detailed routing kept 85 violations, and with 0.216 um M5 straps global routing
+overflowed over the banks), and macro grids with their own M5 straps over each SRAM read worse (run
+record "Power grids and port buffers").
 
-At the top, an early run with each partition at 69.5 mW (its macros and the 23 mW of cells that its
-sign-off found) read 2.51% (VDD) and 2.63% (VSS) on the present mesh. Straps of 2.0 um gave 2.24% and
-2.30%, and a mesh pitch of 12.5 um gave 1.31% and 1.81%. That pitch also puts a strap of each rail
-under every 16 um pad wherever the chip's bumps fall, so the top's mesh should move to it.
-
-The top's early figure also moves with the phase of the bump rows and with where each partition's
-load sits. With the VDD rows 25 um higher it read 2.03% and 1.45%, and with each partition's whole
-load entering over its bank band 1.32% and 1.93%.
+At the top, the LUTs take the same M5 and M6 pitches. Each partition draws about 181 mW in its own
+sign-off, 6.4 W/mm2, which the top's sign-off adds once the partition's whole run exists: on the r12
+layout that read 6.75% and 8.57%, and on a placed trial of the denser M5 and M6 with the old mesh
+6.9%, at the partitions. The old mesh, 1.6 um straps a pair every 25 um, covered 13% of M8 and M9;
+the r15 mesh of 2.0 um straps a pair every 6.4 um covers about 60%, and the same trial then read
+0.78% and 0.91%.
 
 We have not analysed:
 

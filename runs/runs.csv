@@ -33,3 +33,5 @@ r13,2026-12-24,ntb_port,4143e20,routed repair,8,73456,17764,19918,17,0,10,0,0,sa
 r13,2026-12-24,ntb_top,4143e20,routed repair,8,16746,7067,122203,1,0,14,0,0,scan enable free in the first pass; shift hold +11.9; flat -0.9/+9.6
 r14,2026-12-24,ntb_port,15da37d,routed repair,8,73456,17764,20203,15,0,10,0,0,trial at 4 threads with M5 straps at 2.7 um (runs/r14_trials.rst); early drop 0.19 %; not adopted
 r14,2026-12-24,ntb_top,15da37d,global route,8,16746,7067,121913,-194,-1133,3,0,,trial at 4 threads on the r14 partition with the top's flow unchanged; -1521 ps on extracted wires in the routed repair; not adopted
+r15,2026-12-24,ntb_port,156088f,routed repair,8,73456,17764,19572,7,0,10,0,0,M5 straps every 2.7 um and M6 every 3.6 um; port buffers at the floorplan; sign-off ir 0.45 %/0.46 % (runs/r15_grid.rst); flat setup -11.7 (two scan outputs, pending), flat hold +10.1
+r15,2026-12-24,ntb_top,a0a5c4b,routed repair,8,16746,7067,122500,1,0,15,0,0,band of 2660 port buffers; M5 2.7 um and M6 3.6 um; M8/M9 mesh 2.0 um a pair every 6.4 um; early drop 0.29 %/0.33 %
