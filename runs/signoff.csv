@@ -1,0 +1,21 @@
+name,figure,value
+ntb_port,bench_beats_after_ready_drop,5
+ntb_port,bench_containment_cycles,626
+ntb_port,bench_cycles,8760
+ntb_port,bench_egress_gbps,2342.8
+ntb_port,bench_ingress_gbps,2342.7
+ntb_port,bench_ready_to_egress_cycles,6
+ntb_port,bench_single_queue_cycles_per_tlp,3
+ntb_port,bench_uneven_egress_gbps,2350.2
+ntb_port,cell_area_um2,13263.1
+ntb_port,core_area_um2,27564.1
+ntb_port,die_area_um2,28305.9
+ntb_port,excepted_endpoints,0
+ntb_port,exceptions,3
+ntb_port,hold_slack_ns,0.006822
+ntb_port,period_ns,0.869565
+ntb_port,power_mw,180.142
+ntb_port,setup_slack_ns,0.012414
+ntb_port,synth_cells,73456
+ntb_port,timed_endpoints,75741
+ntb_port,wire_length_um,692800

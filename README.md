@@ -19,42 +19,37 @@ Status
 ------
 
 The design is **not signed off**. Both levels are routed to GDS at full size, repaired on extracted
-wires in both modes, and proved equal to the RTL, and the RTL is frozen (`runs/freeze.rst`). Timing
-is met at both levels, at SS and FF, in the functional and the shift mode, and flat across the
-hierarchy but for one endpoint that misses by 0.9 ps. The whole sign-off has been run on the partition and most of the way on the top; what it left open stands with its figure
-in `signoff/pending` and in the sign-off excerpts in `runs/`. The figures below are from the layouts
-of run r13 (commit 4143e20, RTL of commit 9fe7250) unless a row names another run. The checks changed in commit dca5e59 (bench and assertions) leave the synthesized logic as it was.
+wires in both modes, and proved equal to the RTL, and the RTL is frozen (`runs/freeze.rst`). Run r15
+(commits 178ce18 to a0a5c4b; the run record "Power grids and port buffers" in `runs/r15_grid.rst`)
+gave both levels denser power grids and put a buffer of the top on each of the 2,660 ports that
+pass to the partitions. The figures below are from the layouts of run r15 unless a row names
+another run.
 
+- Partition: the whole sign-off on r15 passed every check but `ir`, which failed only on its own
+  pending row (the drop, 0.45 % on VDD and 0.46 % on VSS against 0.5 %, now passes, and the row is
+  removed), and `record`, whose row stays until a run with `--record` lands in `runs/signoff.csv`
+  (`runs/signoff_ntb_port.txt`). Gate-level runs (22 of 22), DRC, LVS, slack, electrical and the
+  mutants (26 of 30, 17 of 20 in control logic) pass.
+- Top: routed with the port-buffer band, met in timing (+1.2 ps setup, +15.0 ps hold) and with an
+  early drop of 0.29 % and 0.33 %. Its whole sign-off on r15 is in `runs/signoff_ntb_top.txt`, with
+  what had ended when this commit was made.
 - Closed: the specification and its review table, the two Murphi models (`make model`), the
-  reference model and a self-checking bench whose eleven runs pass in the sign-off bench check, coverage
-  (99.5% of lines, 98.2% of branches), mutants (28 of 30, 93%, and 19 of 20 in control logic, 95%),
-  the twelve unit benches, the whole RTL at full size (`DOMAINS` = 8), constraints for both modes,
-  the technology set-up, both levels routed with no router violation and met in timing after the
-  routed repair, equivalence of both final netlists, scan shift through every chain of both levels,
-  the four-state reset simulation, the grant-to-egress latency, flat timing, and the Vt mix (no SLVT
-  instance).
-- Gate-level bench runs: they failed at cycle 1 on both levels' netlists in the whole runs, because
-  the bench and the assertions judged the design before its first reset. The checks now wait for the
-  reset (commit dca5e59), and sign-off's gatesim check then passed the partition's ten runs from every
-  start, on the synthesized netlist and on the final netlist of trial r14 (`runs/r14_trials.rst`). The top's
-  gate-level runs have not been repeated and stay pending.
-- Partition mutants: a domains run on port 0 took the partition's own mutant check from 18 to 26
-  of 30 (86.7 %) and from 15 to 17 of 20 in control logic, which meets both bars (`doc/verification.rst`).
-- Open (`signoff/pending`): the top's 2,660 feedthrough ports without a buffer
-  at the top, the clock skew of both levels against the plan's 20 ps, the aclk/clk pair and the
-  partitions' insertion at the top (layout report), and one flat-timing endpoint at -0.9 ps. The
-  top's whole run had not ended at this commit (`runs/signoff_ntb_top.txt`).
-- Static drop misses at both levels: the partition 1.60% against 0.5% and the top 3.34% against
-  2.5% at sign-off. The partition's grid needs denser M5 over the data banks and the top's mesh a
-  12.5 um pitch (`doc/plan.rst`, IR drop). In trial r14 the partition's M5 at 2.7 um routed clean and
-  read 0.59 % at sign-off, still over its share, and the top with that partition missed setup by 1.5 ns on extracted wires, and a band of port
-  buffers below the partitions stopped the top's routed repair; neither change was adopted
-  (`runs/r14_trials.rst`).
+  reference model and a self-checking bench whose eleven runs pass in the sign-off bench check,
+  coverage (99.5% of lines, 98.2% of branches), the twelve unit benches, the whole RTL at full size
+  (`DOMAINS` = 8), constraints for both modes, the technology set-up, both levels routed with no
+  router violation and met in timing after the routed repair, equivalence of both final netlists,
+  scan shift through every chain of both levels, the four-state reset simulation, the grant-to-egress
+  latency and the Vt mix (no SLVT instance). A local run of the landing check on a clean clone of
+  commit 8b23052 (empty HOME, 8 threads) passed 27 of 27 steps.
+- Open (`signoff/pending`): flat timing across the levels misses by 11.7 ps and 7.0 ps on two of the
+  partitions' scan outputs in the functional mode (each level alone meets it), the clock skew of both
+  levels against the plan's 20 ps, the aclk/clk pair and the partitions' insertion at the top (layout
+  report), and the rows of the top's sign-off that its r15 run has not yet cleared.
 - The locked limits give the planned size as 126,000 cells for the partition and 56,000 for the top,
   twice the requirements' 63,000 and 28,000. The design is held to the requirements' figure, corrected
   to about 73,500 and 16,700 at 8 domains (`runs/s01_domains.rst`, `runs/freeze.rst`).
-- Three mutants of the top's draw and four of the partition's survive, and eight coverage points are unreached; both lists, with the cases that
-  would reach them, are in `doc/verification.rst`.
+- Three mutants of the top's draw and four of the partition's survive, and eight coverage points are
+  unreached; both lists, with the cases that would reach them, are in `doc/verification.rst`.
 
 The top, routed (four partitions in a row, LUTs and translators in the north strip):
 
@@ -68,30 +63,30 @@ figures are worst slacks on extracted wires after the routed repair.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 1.15 GHz (869.565 ps) at SS 0.63 V 100 C, 26 ps setup and 8 ps hold uncertainty | setup +16.6 ps (SS), hold +10.2 ps (FF); shift mode hold +10.2 ps | r13 |
-| core clock, top | as above, aclk 575 MHz synchronous | setup +0.6 ps (SS), hold +13.9 ps (FF); shift mode hold +11.9 ps (SS) | r13 |
-| flat timing, both levels | as above | setup -0.9 ps (SS) on one endpoint (the aclk chain's scan output, pending), hold +9.6 ps (FF) in the functional mode; shift hold +4.0 ps | r13, `make flat-timing` |
-| partition sign-off | SIGNOFF PASS | not signed off (whole run on r12): 24 checks pass, slack, electrical, equivalence, DRC and LVS among them; gatesim (netlist bench runs failed at cycle 1; passed since, run alone on trial r14), ir (1.61 %), mutants of the partition (60 %; 86.7 % since, run alone) and record fail | runs/signoff_ntb_port.txt |
+| core clock, partition | 1.15 GHz (869.565 ps) at SS 0.63 V 100 C, 26 ps setup and 8 ps hold uncertainty | setup +6.9 ps (SS), hold +10.1 ps (FF); sign-off slack passes at both corners and modes | r15 |
+| core clock, top | as above, aclk 575 MHz synchronous | setup +1.2 ps (SS), hold +15.0 ps (FF) after the routed repair | r15 |
+| flat timing, both levels | as above | setup -11.7 ps and -7.0 ps (SS) on two partition scan outputs in the functional mode (pending), hold +10.1 ps (FF); shift hold +10.1 ps | r15, `make flat-timing` |
+| partition sign-off | SIGNOFF PASS | not signed off (whole run on r15): every check passes but ir, which failed only on its own pending row (drop 0.45 %, row since removed), and record | runs/signoff_ntb_port.txt |
 | top sign-off | SIGNOFF PASS | not signed off (whole run on r13, not ended at this commit): slack, equivalence, LVS, rtl, crossings pass; gatesim, ir (3.34 %) and the port buffers of 2,660 feedthrough ports fail | runs/signoff_ntb_top.txt |
 | throughput | 2,332 Gb/s per block (goal) | 2,342.8 Gb/s egress, 2,342.7 Gb/s ingress (bench workload) | bench |
 | single-queue rate | one TLP every 3 cycles | 3.00 cycles per TLP (bench uneven) | bench |
 | grant to egress | at most 7 cycles | 5 cycles for all 976 TLPs measured | `make latency-check` |
 | tx_ready latency | at most 8 beats | at most 5 beats after a drop | bench |
 | coverage | 90 % of lines and branches | 99.5 % of lines, 98.2 % of branches | sign-off coverage check |
-| mutants | 85 % of 30, 70 % of 20 in control | top 93.3 %, 95 % (CI); partition 86.7 %, 85 % (check run alone at commit 95879a0) | CI, sign-off mutant check |
+| mutants | 85 % of 30, 70 % of 20 in control | top 93.3 %, 95 % (CI); partition 86.7 %, 85 % (whole sign-off on r15) | CI, sign-off mutant check |
 | reset | no control output unknown after reset | none on the RTL or the final netlists | `make reset-sim` |
 | scan | every chain shifts | 8 partition chains, 36 top chains, at their lengths | `make scan-shift` |
 | cells | 63,000 per partition, 28,000 top (planned) | 73,456 per partition at DOMAINS 8, 16,746 top | `runs/freeze.rst` |
 | SRAMs | 80 | 18 per partition, 8 at the top | layout |
-| Vt | RVT and LVT only, no SLVT | no SLVT instance in any netlist, DEF or GDS; LVT 8.6 % of the partition's cells, 10.8 % at the top | r13, layout report |
-| utilization | 66 % start in partitions | 71.8 % of the partition's core after the routed repair | r13 |
-| outline | partition 1.6:1, top about 4.5:1, channels at most 8 um | 212.22 x 133.38 um (1.59:1), 875.07 x 190.62 um (4.59:1), 7.81 um | r13 |
-| clock skew | 20 ps (plan's cycle budget) | partition 52.3 ps (SS), 32.8 ps (FF); top 38.0 ps, 21.6 ps | r13, layout report |
+| Vt | RVT and LVT only, no SLVT | no SLVT instance in any netlist, DEF or GDS; LVT 8.8 % of the partition's cells, 10.1 % at the top | r15, layout report |
+| utilization | 66 % start in partitions | 70.5 % of the partition's core after the routed repair | r15, layout report |
+| outline | partition 1.6:1, top about 4.5:1, channels at most 8 um | 212.22 x 133.38 um (1.59:1), 875.07 x 194.94 um (4.49:1) with the port-buffer band, 7.81 um | r15 |
+| clock skew | 20 ps (plan's cycle budget) | partition 48.5 ps (SS), 30.5 ps (FF); top 45.4 ps, 37.5 ps (pending) | r15, layout report |
 | layers | M1-M6 partition, M1-M7 top, M8/M9 power | as specified (floorplan check) | CI |
-| router DRC | none | 0 at both levels | r13 |
-| equivalence | final netlist equal to the RTL | proved at both levels | r13 |
-| DRC, LVS | kit deck, no class beyond a stock block | partition: DRC and LVS pass (r12); top: LVS passes, DRC not ended (r13) | runs/ |
-| IR drop | 0.5 % partition, 2.5 % top | not met: partition 1.60 % (sign-off, r11 layout; 0.57 % early), top 3.34 % (sign-off, r12 layout; 1.76 % early); the grid changes that the trials point to are in `doc/plan.rst` (IR drop) | sign-off `ir`, `make ir-early` |
+| router DRC | none | 0 at both levels | r15 |
+| equivalence | final netlist equal to the RTL | proved at both levels (landing check at commit 8b23052; partition also in sign-off) | r15 |
+| DRC, LVS | kit deck, no class beyond a stock block | partition: DRC and LVS pass (r15); top: LVS passes, DRC not ended (r13) | runs/ |
+| IR drop | 0.5 % partition, 2.5 % top | partition 0.45 % (VDD) and 0.46 % (VSS) at sign-off; top 0.29 % and 0.33 % early, sign-off in `runs/signoff_ntb_top.txt` | r15, sign-off `ir`, `make ir-early` |
 
 Building
 --------
