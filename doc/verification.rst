@@ -163,8 +163,9 @@ no output before the first reset has acted, and each module's assertions start a
 which its own reset is seen low, since the reset synchronizer's flip-flops start anywhere too. Built in
 Verilator with ``--x-initial unique``, the first ten runs pass on the RTL from zeros, from all ones and from
 random seeds 1, 2 and 3. Sign-off's gate-level check, run alone on the partition's synthesized netlist
-and the final netlist of trial r14, then passed every run from every start. The top's has not been
-repeated.
+and the final netlist of trial r14, then passed every run from every start, and in the partition's
+whole run on r15 all 22 items passed (sign-off excerpt of the partition, run r15). The top's result
+on r15 is in the top's sign-off excerpt.
 
 Mutants
 -------
