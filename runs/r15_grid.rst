@@ -91,3 +91,18 @@ ntb_top    +1.2 ps          +15.0 ps      0           0.29 %, 0.33 %
 The early drop runs on each level's power-stage database with the limits' macro powers. The first
 pass of the top's routed repair, which times the scan enable free, again read about -2 ns at the
 scan-enable pins before its repair; the shift-mode and final passes end as above.
+
+Sign-off
+--------
+
+The partition's whole sign-off on this layout (sign-off excerpt of the partition, run r15) passed
+every check but ``ir`` and ``record``, which failed only because their pending rows were no longer
+needed. Its drop read 0.45 % on VDD and 0.46 % on VSS at 180 mW, against the 0.5 % share, with
+setup slack +12.4 ps and hold slack +6.8 ps at every corner and mode, gate-level runs 22 of 22, DRC
+and LVS passing. A run of the ``ir`` check alone before it gave the same drop. The rows were removed
+after the run, and no later whole run has been made.
+
+Flat timing across the levels (``make flat-timing``) misses setup by 11.7 ps and 7.0 ps on the last
+scan flip-flops of ``u_port0`` and ``u_port1`` to their ``scan_out`` ports in the functional mode: the
+partition's output buffer drives the top's wire at 123 ps of slew, and the top's repair put a delay
+cell among the repeaters on it. Each level alone meets its budget. Hold is +10.1 ps flat.
