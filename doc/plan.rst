@@ -644,6 +644,7 @@ partition  sign-off, trial r14, M5 at 2.7 um      181 mW    0.59%    0.57%    0.
 partition  early, power stage of run r15          46.5 mW   0.13%    0.14%    0.5%   passes
 top        early, power stage of run r15          206 mW    0.29%    0.33%    2.5%   passes
 partition  sign-off, final layout of run r15      180 mW    0.45%    0.46%    0.5%   passes
+top        sign-off, final layout of run r15      779 mW    2.20%    2.08%    2.5%   passes
 =========  =====================================  ========  =======  =======  =====  =======
 
 Without partitions, the top's worst point on the r12 layout was a LUT, whose 5.7 mW there counts its
@@ -663,7 +664,9 @@ sign-off, 6.4 W/mm2, which the top's sign-off adds once the partition's whole ru
 layout that read 6.75% and 8.57%, and on a placed trial of the denser M5 and M6 with the old mesh
 6.9%, at the partitions. The old mesh, 1.6 um straps a pair every 25 um, covered 13% of M8 and M9;
 the r15 mesh of 2.0 um straps a pair every 6.4 um covers about 60%, and the same trial then read
-0.78% and 0.91%.
+0.78% and 0.91%. Sign-off on the routed r15 top, with each partition at the 180.1 mW of its own run,
+read 2.20% and 2.08%, so the trial read low there; with the partition's 0.45% the two levels add
+to 2.65% of the 3% allowed.
 
 We have not analysed:
 

@@ -106,3 +106,11 @@ Flat timing across the levels (``make flat-timing``) misses setup by 11.7 ps and
 scan flip-flops of ``u_port0`` and ``u_port1`` to their ``scan_out`` ports in the functional mode: the
 partition's output buffer drives the top's wire at 123 ps of slew, and the top's repair put a delay
 cell among the repeaters on it. Each level alone meets its budget. Hold is +10.1 ps flat.
+
+The top's whole sign-off on this layout (sign-off excerpt of the top, run r15) passed slack at
+every corner and mode, the gate-level runs (22 of 22) and the drop: 2.20 % on VDD and 2.08 % on VSS
+against 2.5 %, with each partition counted at the 180.1 mW of its own run. The placed trial had read
+0.78 % and 0.91 % for this mesh, so it read low at the top. Electrical failed on 30 north-edge ports
+(17 of the partitions' scan ports and 13 ``tx_crd`` ports) that pass straight to a partition pin,
+and on two pins at 0.40 ns of slew, behind a delay cell that the routed repair used as a buffer;
+both are pending with their causes.

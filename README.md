@@ -30,9 +30,12 @@ another run.
   removed), and `record`, whose row stays until a run with `--record` lands in `runs/signoff.csv`
   (`runs/signoff_ntb_port.txt`). Gate-level runs (22 of 22), DRC, LVS, slack, electrical and the
   mutants (26 of 30, 17 of 20 in control logic) pass.
-- Top: routed with the port-buffer band, met in timing (+1.2 ps setup, +15.0 ps hold) and with an
-  early drop of 0.29 % and 0.33 %. Its whole sign-off on r15 is in `runs/signoff_ntb_top.txt`, with
-  what had ended when this commit was made.
+- Top: routed with the port-buffer band and met in timing (+1.2 ps setup, +15.0 ps hold after the
+  routed repair). Its whole sign-off on r15 (`runs/signoff_ntb_top.txt`, with what had ended when
+  this commit was made) passes slack at every corner and mode, gate-level runs (22 of 22), the drop
+  (2.20 % and 2.08 % against 2.5 %, each partition counted at the 180.1 mW of its own run),
+  equivalence, LVS and the bench, and fails two electrical items, now pending: 30 north-edge ports
+  that still pass straight to a partition, and two pins at 0.40 ns of slew against 0.32 ns.
 - Closed: the specification and its review table, the two Murphi models (`make model`), the
   reference model and a self-checking bench whose eleven runs pass in the sign-off bench check,
   coverage (99.5% of lines, 98.2% of branches), the twelve unit benches, the whole RTL at full size
@@ -67,7 +70,7 @@ figures are worst slacks on extracted wires after the routed repair.
 | core clock, top | as above, aclk 575 MHz synchronous | setup +1.2 ps (SS), hold +15.0 ps (FF) after the routed repair | r15 |
 | flat timing, both levels | as above | setup -11.7 ps and -7.0 ps (SS) on two partition scan outputs in the functional mode (pending), hold +10.1 ps (FF); shift hold +10.1 ps | r15, `make flat-timing` |
 | partition sign-off | SIGNOFF PASS | not signed off (whole run on r15): every check passes but ir, which failed only on its own pending row (drop 0.45 %, row since removed), and record | runs/signoff_ntb_port.txt |
-| top sign-off | SIGNOFF PASS | not signed off (whole run on r13, not ended at this commit): slack, equivalence, LVS, rtl, crossings pass; gatesim, ir (3.34 %) and the port buffers of 2,660 feedthrough ports fail | runs/signoff_ntb_top.txt |
+| top sign-off | SIGNOFF PASS | not signed off (whole run on r15, not ended at this commit): slack, gatesim, ir, equivalence, LVS, bench, rtl, crossings pass; electrical fails on 30 north-edge ports without a buffer and 2 pins over the slew limit (pending) | runs/signoff_ntb_top.txt |
 | throughput | 2,332 Gb/s per block (goal) | 2,342.8 Gb/s egress, 2,342.7 Gb/s ingress (bench workload) | bench |
 | single-queue rate | one TLP every 3 cycles | 3.00 cycles per TLP (bench uneven) | bench |
 | grant to egress | at most 7 cycles | 5 cycles for all 976 TLPs measured | `make latency-check` |
@@ -86,7 +89,7 @@ figures are worst slacks on extracted wires after the routed repair.
 | router DRC | none | 0 at both levels | r15 |
 | equivalence | final netlist equal to the RTL | proved at both levels (landing check at commit 8b23052; partition also in sign-off) | r15 |
 | DRC, LVS | kit deck, no class beyond a stock block | partition: DRC and LVS pass (r15); top: LVS passes, DRC not ended (r13) | runs/ |
-| IR drop | 0.5 % partition, 2.5 % top | partition 0.45 % (VDD) and 0.46 % (VSS) at sign-off; top 0.29 % and 0.33 % early, sign-off in `runs/signoff_ntb_top.txt` | r15, sign-off `ir`, `make ir-early` |
+| IR drop | 0.5 % partition, 2.5 % top | partition 0.45 % (VDD) and 0.46 % (VSS), top 2.20 % and 2.08 % with the partitions' power, both at sign-off | r15, sign-off `ir` |
 
 Building
 --------
