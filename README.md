@@ -34,8 +34,10 @@ another run.
   routed repair). Its whole sign-off on r15 (`runs/signoff_ntb_top.txt`, with what had ended when
   this commit was made) passes slack at every corner and mode, gate-level runs (22 of 22), the drop
   (2.20 % and 2.08 % against 2.5 %, each partition counted at the 180.1 mW of its own run),
-  equivalence, LVS and the bench, and fails two electrical items, now pending: 30 north-edge ports
-  that still pass straight to a partition, and two pins at 0.40 ns of slew against 0.32 ns.
+  equivalence, DRC, LVS, the bench and the mutants (29 of 30, 19 of 20 in control logic). It fails
+  two electrical items, now pending: 30 north-edge ports that still pass straight to a partition,
+  and two pins at 0.40 ns of slew against 0.32 ns; and levels, because the partition's whole run
+  ended FAIL on its two unneeded rows.
 - Closed: the specification and its review table, the two Murphi models (`make model`), the
   reference model and a self-checking bench whose eleven runs pass in the sign-off bench check,
   coverage (99.5% of lines, 98.2% of branches), the twelve unit benches, the whole RTL at full size
@@ -51,8 +53,9 @@ another run.
 - The locked limits give the planned size as 126,000 cells for the partition and 56,000 for the top,
   twice the requirements' 63,000 and 28,000. The design is held to the requirements' figure, corrected
   to about 73,500 and 16,700 at 8 domains (`runs/s01_domains.rst`, `runs/freeze.rst`).
-- Three mutants of the top's draw and four of the partition's survive, and eight coverage points are
-  unreached; both lists, with the cases that would reach them, are in `doc/verification.rst`.
+- Two mutants of the top's draw (20 and 110 in its r15 run) and seven of the partition's survive,
+  and eight coverage points are unreached; the lists, with the cases that would reach them, are in
+  `doc/verification.rst` and the sign-off excerpts.
 
 The top, routed (four partitions in a row, LUTs and translators in the north strip):
 
@@ -70,13 +73,13 @@ figures are worst slacks on extracted wires after the routed repair.
 | core clock, top | as above, aclk 575 MHz synchronous | setup +1.2 ps (SS), hold +15.0 ps (FF) after the routed repair | r15 |
 | flat timing, both levels | as above | setup -11.7 ps and -7.0 ps (SS) on two partition scan outputs in the functional mode (pending), hold +10.1 ps (FF); shift hold +10.1 ps | r15, `make flat-timing` |
 | partition sign-off | SIGNOFF PASS | not signed off (whole run on r15): every check passes but ir, which failed only on its own pending row (drop 0.45 %, row since removed), and record | runs/signoff_ntb_port.txt |
-| top sign-off | SIGNOFF PASS | not signed off (whole run on r15, not ended at this commit): slack, gatesim, ir, equivalence, LVS, bench, rtl, crossings pass; electrical fails on 30 north-edge ports without a buffer and 2 pins over the slew limit (pending) | runs/signoff_ntb_top.txt |
+| top sign-off | SIGNOFF PASS | not signed off (whole run on r15): 27 checks pass, slack, gatesim, ir, DRC, LVS and mutants among them; electrical fails on 30 north-edge ports without a buffer and 2 pins over the slew limit (pending), levels on the partition's run | runs/signoff_ntb_top.txt |
 | throughput | 2,332 Gb/s per block (goal) | 2,342.8 Gb/s egress, 2,342.7 Gb/s ingress (bench workload) | bench |
 | single-queue rate | one TLP every 3 cycles | 3.00 cycles per TLP (bench uneven) | bench |
 | grant to egress | at most 7 cycles | 5 cycles for all 976 TLPs measured | `make latency-check` |
 | tx_ready latency | at most 8 beats | at most 5 beats after a drop | bench |
 | coverage | 90 % of lines and branches | 99.5 % of lines, 98.2 % of branches | sign-off coverage check |
-| mutants | 85 % of 30, 70 % of 20 in control | top 93.3 %, 95 % (CI); partition 86.7 %, 85 % (whole sign-off on r15) | CI, sign-off mutant check |
+| mutants | 85 % of 30, 70 % of 20 in control | top 96.7 %, 95 %; partition 86.7 %, 85 % (whole sign-off runs on r15) | sign-off mutant check |
 | reset | no control output unknown after reset | none on the RTL or the final netlists | `make reset-sim` |
 | scan | every chain shifts | 8 partition chains, 36 top chains, at their lengths | `make scan-shift` |
 | cells | 63,000 per partition, 28,000 top (planned) | 73,456 per partition at DOMAINS 8, 16,746 top | `runs/freeze.rst` |
@@ -88,7 +91,7 @@ figures are worst slacks on extracted wires after the routed repair.
 | layers | M1-M6 partition, M1-M7 top, M8/M9 power | as specified (floorplan check) | CI |
 | router DRC | none | 0 at both levels | r15 |
 | equivalence | final netlist equal to the RTL | proved at both levels (landing check at commit 8b23052; partition also in sign-off) | r15 |
-| DRC, LVS | kit deck, no class beyond a stock block | partition: DRC and LVS pass (r15); top: LVS passes, DRC not ended (r13) | runs/ |
+| DRC, LVS | kit deck, no class beyond a stock block | pass at both levels | r15, sign-off |
 | IR drop | 0.5 % partition, 2.5 % top | partition 0.45 % (VDD) and 0.46 % (VSS), top 2.20 % and 2.08 % with the partitions' power, both at sign-off | r15, sign-off `ir` |
 
 Building
