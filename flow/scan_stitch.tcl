@@ -159,6 +159,31 @@ close $report
 # PARTITION CHAINS
 # Chain k of partition p runs between ports scan_in and scan_out at bit
 # own + 8p + k, where own is this level's chain count. Missing joins are made.
+# A chain end that reaches its port through the port's own buffer, which the
+# floorplan puts in, is joined already.
+proc joined_to_port {iterm net} {
+  set own [$iterm getNet]
+  if {$own eq $net} {
+    return 1
+  }
+  if {$own eq "NULL" || ![info exists ::port_buffer_master]} {
+    return 0
+  }
+  set others [lsearch -all -inline -not -exact [$own getITerms] $iterm]
+  if {[llength $others] != 1 || [llength [$own getBTerms]] != 0} {
+    return 0
+  }
+  set buffer [[lindex $others 0] getInst]
+  if {[[$buffer getMaster] getName] ne $::port_buffer_master} {
+    return 0
+  }
+  foreach pin [$buffer getITerms] {
+    if {[$pin getNet] eq $net} {
+      return 1
+    }
+  }
+  return 0
+}
 if {[llength $block_masters] > 0} {
   set own [llength $chains]
   set partitions {}
@@ -176,7 +201,7 @@ if {[llength $block_masters] > 0} {
       foreach {inner outer} [list $scan_in_port $scan_in_port $scan_out_port $scan_out_port] {
         set iterm [$inst findITerm "$inner\[$chain\]"]
         set net [port_net $block "$outer\[$bit\]"]
-        if {[$iterm getNet] ne $net} {
+        if {![joined_to_port $iterm $net]} {
           $iterm disconnect
           $iterm connect $net
           incr joined

@@ -43,11 +43,13 @@ foreach bterm [$block getBTerms] {
 }
 
 # PORT BUFFERS
-# Each rx and crd port would join a partition pin with no cell of the top
-# between them. Each gets a buffer of its own in the band of rows below the
-# partitions: in the row and at the site nearest the partition's pin that the
-# taps and the buffers placed before it leave free, fixed there and kept
-# through the repairs.
+# A port whose net joins a partition pin with no cell of the top between them
+# gets a buffer of its own: the rx and crd ports in the band of rows below the
+# partitions, the partitions' tx credit ports and scan ports in the band of
+# rows at the north edge of the strip. Each goes in the row and at the site
+# nearest the port that the taps and the buffers placed before it leave free,
+# fixed there and kept through the repairs. The tx data ports already leave
+# from the top's egress registers.
 proc first_overlap {intervals x width} {
   # intervals: sorted, disjoint {start end} pairs in database units
   set index [lsearch -bisect -integer -index 0 $intervals [expr {$x + $width - 1}]]
@@ -72,13 +74,15 @@ proc free_site {intervals x width origin step low high direction} {
   }
   return ""
 }
-set buffer_width [[[ord::get_db] findMaster $port_buffer_master] getWidth]
-set band_top [expr {round(($core_y0 + $port_band) * $dbu)}]
-set band_rows {}
-foreach row [$block getRows] {
-  lassign [$row getOrigin] row_x row_y
-  if {$row_y < $band_top} {
+proc band_rows {block low high nearest_first} {
+  # rows that lie wholly between low and high (database units), each with the
+  # sorted intervals that placed instances take in it; nearest the edge first
+  set rows {}
+  foreach row [$block getRows] {
     set row_box [$row getBBox]
+    if {[$row_box yMin] < $low || [$row_box yMax] > $high} {
+      continue
+    }
     set intervals {}
     foreach inst [$block getInsts] {
       if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
@@ -89,22 +93,47 @@ foreach row [$block getRows] {
         lappend intervals [list [$box xMin] [$box xMax]]
       }
     }
-    lappend band_rows [list $row [lsort -integer -index 0 $intervals]]
+    lappend rows [list [$row_box yMin] $row [lsort -integer -index 0 $intervals]]
   }
+  set rows [lsort -integer -index 0 [expr {$nearest_first eq "top" ? "-decreasing" : "-increasing"}] $rows]
+  return [lmap entry $rows {lrange $entry 1 2}]
 }
-if {[llength $band_rows] == 0} {
-  error "no rows below the partitions for the port buffers"
-}
+set buffer_width [[[ord::get_db] findMaster $port_buffer_master] getWidth]
+set core_box [$block getCoreArea]
+set bands [dict create \
+  south [band_rows $block [$core_box yMin] [expr {round(($core_y0 + $port_band) * $dbu)}] bottom] \
+  north [band_rows $block [expr {round(($core_y1 - $port_band) * $dbu)}] [$core_box yMax] top]]
 set buffered {}
 foreach name $placed_ports {
-  if {![regexp {^(rx|crd)[0-9]+_} $name]} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
     continue
   }
-  set box [[$block findBTerm $name] getBBox]
-  lappend buffered [list $name [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} {
+    continue
+  }
+  set straight 1
+  foreach iterm $iterms {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set straight 0
+    }
+  }
+  if {!$straight} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set side [expr {[$box yMin] > [$core_box yMax] ? "north" : "south"}]
+  lappend buffered [list $name [expr {([$box xMin] + [$box xMax]) / 2}] $side]
 }
+set counts [dict create south 0 north 0]
 foreach item [lsort -integer -index 1 $buffered] {
-  lassign $item name pin_x
+  lassign $item name pin_x side
+  set band_rows [dict get $bands $side]
+  if {[llength $band_rows] == 0} {
+    error "no rows in the $side band for the port buffers"
+  }
   set best ""
   set row_index 0
   foreach entry $band_rows {
@@ -122,7 +151,7 @@ foreach item [lsort -integer -index 1 $buffered] {
     incr row_index
   }
   if {$best eq ""} {
-    error "no free site in the band for the buffer of $name"
+    error "no free site in the $side band for the buffer of $name"
   }
   lassign $best -> row_index x
   lassign [lindex $band_rows $row_index] row intervals
@@ -145,8 +174,10 @@ foreach item [lsort -integer -index 1 $buffered] {
   set position [expr {[lsearch -bisect -integer -index 0 $intervals $x] + 1}]
   set intervals [linsert $intervals $position [list $x [expr {$x + $buffer_width}]]]
   lset band_rows $row_index 1 $intervals
+  dict set bands $side $band_rows
+  dict incr counts $side
 }
-puts "port buffers: [llength $buffered] in [llength $band_rows] rows"
+puts "port buffers: [dict get $counts south] south, [dict get $counts north] north"
 
 # CONTROL, CLOCKS AND TEST
 # The west edge pins stay beside the strip, where the AXI slave and the
