@@ -10,12 +10,14 @@ source [file join $flow_dir wires.tcl]
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $routing_layers -clock $clock_layers
 
-# SCAN ENABLE
-# Case analysis holds the scan enable in both modes, which hides the slew of its
-# buffer tree from the repair. Where that tree spans a long strip, the first
-# pass takes the case analysis off, so the repair sees and mends the tree.
-if {[info exists free_scan_enable] && $free_scan_enable && $eco_from eq "8_route"} {
-  unset_case_analysis [get_ports $scan_enable_port]
+# TEST PORTS
+# Case analysis holds the scan enable and the test mode in both modes, which
+# hides the slew of their buffer trees from the repair: a constant net has no
+# transition to time, though its wires and buffers still have one at sign-off.
+# Where those trees span a long strip, the first pass takes the case analysis
+# off the ports that the level lists, so that the repair sees and mends them.
+if {[info exists free_case_ports] && $eco_from eq "8_route"} {
+  unset_case_analysis [get_ports $free_case_ports]
 }
 
 # PORT BUFFERS

@@ -71,7 +71,7 @@ set clock_pair_step 35                         ;# ps, about one buffer at SS
 set clock_pair_buffers_max 40
 
 # TIMING REPAIR
-set free_scan_enable 1                         ;# the scan enable tree spans the 875 um strip
+set free_case_ports {scan_en test_mode}         ;# their trees span the 875 um strip
 set setup_margin 0
 set hold_margin 10                            ;# ps, covers the 4 to 6 ps lost in flat timing
 set eco_hold_margin 10                        ;# ps, the same margin on extracted wires
