@@ -35,3 +35,5 @@ r14,2026-12-24,ntb_port,15da37d,routed repair,8,73456,17764,20203,15,0,10,0,0,tr
 r14,2026-12-24,ntb_top,15da37d,global route,8,16746,7067,121913,-194,-1133,3,0,,trial at 4 threads on the r14 partition with the top's flow unchanged; -1521 ps on extracted wires in the routed repair; not adopted
 r15,2026-12-24,ntb_port,156088f,routed repair,8,73456,17764,19572,7,0,10,0,0,M5 straps every 2.7 um and M6 every 3.6 um; port buffers at the floorplan; sign-off ir 0.45 %/0.46 % (runs/r15_grid.rst); flat setup -11.7 (two scan outputs, pending), flat hold +10.1
 r15,2026-12-24,ntb_top,a0a5c4b,routed repair,8,16746,7067,122500,1,0,15,0,0,band of 2660 port buffers; M5 2.7 um and M6 3.6 um; M8/M9 mesh 2.0 um a pair every 6.4 um; early drop 0.29 %/0.33 %
+r16,2026-12-25,ntb_top,7ec8e70,routed repair,8,16746,7067,122560,4.6,0,12,0,0,fixed buffers for the 164 north-edge ports that meet a partition pin; first routed-repair pass frees test_mode too (run record "Port buffers on the north edge and the test trees"); flat setup -23.4 (581 egress outputs, pending)
+r16e,2026-12-25,ntb_top,7ec8e70,routed repair,8,16746,7067,122341,-9.0,-9.2,15,0,0,trial: one BUFx4 before each partition clock pin after the tree; flat setup -11.2 ps on 5 endpoints; not adopted
