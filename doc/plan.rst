@@ -534,6 +534,10 @@ and the first placement gave 875.18 x 190.89 um (4.58:1).
   the partitions sat on the core's south edge, and hold buffers put on these nets in the channels
   failed global routing (run r06). The band makes the core 4.32 um taller (Outline in the run
   records).
+- A second band of 16 rows at the top of the north strip holds a BUFx2 in the same way for each of
+  the 164 north-edge ports that would join a partition pin with nothing between them: the
+  partitions' scan ports and the ``tx`` credit ports. The ``tx`` data ports leave from the top's egress
+  registers. Without it, 30 of them reached sign-off with no cell of the top (run r16).
 - A north strip of 55 um holds, above each partition, its two LUT macros (42 um high) and its
   ``ntb_xlate``, with the egress registers on the north edge and the ``tx`` pins above the partition's
   own.
