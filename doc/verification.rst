@@ -164,8 +164,8 @@ which its own reset is seen low, since the reset synchronizer's flip-flops start
 Verilator with ``--x-initial unique``, the first ten runs pass on the RTL from zeros, from all ones and from
 random seeds 1, 2 and 3. Sign-off's gate-level check, run alone on the partition's synthesized netlist
 and the final netlist of trial r14, then passed every run from every start, and in the partition's
-whole run on r15 all 22 items passed (sign-off excerpt of the partition, run r15). The top's result
-on r15 is in the top's sign-off excerpt.
+whole runs on r15 all 22 items passed, the second of which ended SIGNOFF PASS (sign-off excerpt of
+the partition). The top's result is in the top's sign-off excerpt.
 
 Mutants
 -------
