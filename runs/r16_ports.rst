@@ -62,3 +62,17 @@ Routed repair of the top, extracted wires, at 8 threads: setup +4.6 ps (SS), hol
 design area 122,560 um2, no router violation. Early drop 0.29 % and 0.33 %, as on r15 (the grid did
 not change). Floorplan check, scan shift (36 chains), flow check against the pending rows, layout
 report and flat timing run from ``make`` on this layout; flat hold +10.1 ps.
+
+Sign-off
+--------
+
+The partition's whole sign-off on its r15 layout, run again with its two unneeded pending rows
+removed, ended SIGNOFF PASS (sign-off excerpt of the partition). Its layout inputs did not change in
+r16: the stitching change reran the partition's stitching stage, whose database came out identical,
+so no later stage of it reran.
+
+The top's whole sign-off on r16 (-j 8, --record, started after the partition's had ended) ended
+SIGNOFF PASS with 29 checks passing (sign-off excerpt of the top): setup slack +5.9 ps and hold
+slack +15.7 ps at every corner and mode, electrical with no pin over its limit (worst slew 0.244 ns
+against 0.32 ns), the drop 2.20 % and 2.08 % against 2.5 %, gate-level runs 22 of 22, DRC, LVS, the
+mutants (29 of 30, 19 of 20), and levels on the partition's passing run.
