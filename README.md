@@ -42,10 +42,8 @@ another run; this README's figures were written at commit 06be9b4.
   (`DOMAINS` = 8), constraints for both modes, the technology set-up, both levels routed with no
   router violation, equivalence of both final netlists, scan shift through every chain of both
   levels, the four-state reset simulation, the grant-to-egress latency and the Vt mix (no SLVT
-  instance). A local run of the landing check on a clean clone of commit 7ec8e70 (empty HOME, 8
-  threads) passed 26 of 27 steps; the one failure, the layout report's partition insertion at FF,
-  got its pending row in the next commit, after which the layout report passed 30 of 30 on the same
-  build.
+  instance). A local run of the landing check on a clean clone of commit f5d2250 (empty HOME, 8
+  threads) passed 27 of 27 steps.
 - Open (`signoff/pending`, the project's own checks; none is a sign-off item): flat timing across the
   levels misses setup by 23.4 ps on 581 of the top's egress outputs in the functional mode, whose
   budget flat counts from the mean over every register while the top's registers sit 24 to 39 ps
