@@ -42,3 +42,7 @@ r17b,2026-12-25,ntb_top,8e2316d,routed repair,8,16746,7067,122561,19.8,0,13.7,0,
 r17c,2026-12-25,ntb_top,8e2316d,routed repair,8,16746,7067,,21.7,0,15.2,0,0,trial: as r17b with BUFx4 output port buffers; flat setup -2.6 on 2 outputs
 r17,2026-12-25,ntb_top,8e2316d,routed repair,8,16746,7067,122658,21.3,0,15.2,0,0,clock balance on extracted wires; BUFx4 output port buffers; 30 ps routed-repair setup margin; top skew 13.3/12.9; pair 0.8/-1.9; partition insertion 4.6/7.3; flat setup +6.9 (run record Clock balance on extracted wires)
 p17,2026-12-25,ntb_port,8e2316d,routed repair,8,,,,1.2,0,10.0,0,,trial on a copy of r15 at 4 threads: clock balance (tolerance 4 ps); skew 21.0/22.1 against 48.5/30.5; not adopted
+p18a,2026-12-25,ntb_port,6880e07,routed repair,8,,,,14.2,0,10.1,0,,trial at 4 threads: extraction rules for every estimate; skew 54.7/43.5 against 48.5/30.5; not adopted (run record Partition clock skew: trials p18a to p18d)
+p18b,2026-12-25,ntb_port,6880e07,routed repair,8,,,,0.9,0,10.2,0,,trial at 4 threads: tree -max_skew 20 and sink clusters of 20 um at most; skew 44.5/25.7 after routing and 53.6/31.1 after the routed repair; not adopted
+p18c,2026-12-25,ntb_port,6880e07,detailed route,8,,,,,,,,,trial at 4 threads: tree -max_skew 0 and sink clusters of 20 um at most; skew 49.4/34.0 after routing; stopped
+p18d,2026-12-25,ntb_port,6880e07,detailed route,8,,,,,,,,,trial at 4 threads: tree -max_skew 0; skew 56.5/44.9 after routing; stopped
