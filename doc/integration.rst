@@ -219,8 +219,8 @@ The first ``VDD`` strap lies at x = 5.28 um and the first ``VSS`` strap at x = 2
 same width and pitch run across them, and through M7 the mesh feeds the top's grid and each
 partition's M6 straps. The chip connects to the M9 straps only.
 
-The block is fed from the chip's bump array. We assumed a bump for each rail every 50 um in both
-directions, with 16 um pads, 72 pads a rail, and modeled each bump as the points where the M9 straps
+The block is fed from the chip's bump array. The analysis assumes a bump for each rail every 50 um in both
+directions, with 16 um pads, 72 pads a rail, and models each bump as the points where the M9 straps
 of its rail cross under its pad. The chip's bump map must match that pitch or be denser. Since a pad
 spans two or three straps of its rail, the bumps can fall anywhere along the straps.
 
@@ -307,7 +307,7 @@ Each timing model is written in a layout session that holds its corner alone, be
 corners loaded the fast model takes the slow delays. It is written from the functional constraints
 without their driving cells, which would add the input driver's delay to every arc.
 
-Our constraints count each port budget from the mean clock arrival at the level's registers, which
+The project's constraints count each port budget from the mean clock arrival at the level's registers, which
 the sign-off helper looks up on the layout when the file is read. The hand-off constraints must
 stand alone, so that arrival is measured on the extracted final layout and written into them as a
 number. There is one file for each mode and corner, and every port delay in it counts from the

@@ -30,8 +30,8 @@ top        ``ntb_top``                   about 16,600 of its own     4 ``fakeram
 The sizing parameter ``DOMAINS`` is the number of host domains that one port tracks, 16 as planned
 and 8 to 16 accepted. It changes the number of queues, windows, quotas, credit counters and timers,
 and nothing of the buffers or the rate. The domain field stays 4 bits wide at every setting. The
-requirements estimate 63,000 cells for a partition and 28,000 for the top's own logic, and we set
-``DOMAINS`` after the first synthesis to the setting that comes nearest that partition estimate:
+requirements estimate 63,000 cells for a partition and 28,000 for the top's own logic, and
+``DOMAINS`` is set after the first synthesis to the setting that comes nearest that partition estimate:
 
 =======  ==============  ===========
 DOMAINS  cells           flip-flops
@@ -169,13 +169,13 @@ grant, so it runs at one TLP every three cycles (3.00 cycles a TLP in the uneven
 that never backs up is faster, because each TLP reaches an empty queue and goes straight to the head
 flops. The port's rate of one TLP every two cycles therefore needs more than one backlogged queue,
 which is the case with all domains active. A second head
-register per queue would lift the single-queue rate but costs about 7,200 flops, so we did not take it.
+register per queue would lift the single-queue rate but costs about 7,200 flops, so the plan does not take it.
 
 Ordering
 --------
 
 The rules are those of the table "Ordering Rules Summary" of the PCI Express Base Specification,
-applied inside each domain of a port. We keep every order that the table leaves free, except where
+applied inside each domain of a port. The block keeps every order that the table leaves free, except where
 the table demands that a TLP be able to pass. The block carries no non-posted request with data, so
 row C and column 4 do not arise.
 
@@ -225,8 +225,8 @@ domain is left out of the next cycle's pick while its eligibility is recomputed.
 only while ``ntb_tx`` can take it: at most one new TLP every two cycles, with the beat scheduler not
 stopped by ``tx_ready``.
 
-The 48-way pick is the timing risk of the block. We write the arbiter first, synthesize it alone and
-then in place, and fix a missing path in the RTL.
+The 48-way pick is the timing risk of the block. The arbiter is written first, synthesized alone and
+then in place, and a missing path is fixed in the RTL.
 
 Credits and landing pools
 -------------------------
@@ -252,7 +252,7 @@ Cpl    data     1 beat every cycle      32 slots            32 cycles
 =====  =======  ======================  ==================  =====================
 
 Every class covers a round trip of 32 cycles, which leaves the transaction layer about 25 cycles from
-a returned credit to its use. The NP data pool serves no carried TLP. We keep 8 slots in it so that a
+a returned credit to its use. The NP data pool serves no carried TLP. It keeps 8 slots so that a
 non-posted request with data can still be sent and then discarded. The pools take 48 header entries
 and 72 slots, which leaves 208 entries and 184 slots for the quotas.
 
@@ -311,7 +311,7 @@ chosen byte crosses the strip to the rewrite. A binary select sent west and the 
 not fit in the rewrite cycle, and the one-hot select adds no cycle.
 
 ``tx_ready`` is registered at the top's pin and again at the partition's, and stops the beat scheduler.
-Beats already read still leave, which gives 6 beats in flight, and we add the two spare stages to
+Beats already read still leave, which gives 6 beats in flight, and the two spare stages are added to
 reach a stated ready latency of 8 beats. An egress FIFO in the top would have hidden the latency, but
 at full depth it costs about 15,600 flops for four ports, about as much as the top's own logic.
 
@@ -377,7 +377,7 @@ scan       both ports    10 ns           every register in scan shift mode
 =========  ============  ==============  ================================================
 
 The switch's clock generator divides ``clk`` by two to make ``aclk``, with rising edges aligned at the
-block's pins. We time the two as one synchronous pair, so paths between them are single-cycle paths
+block's pins. The two are timed as one synchronous pair, so paths between them are single-cycle paths
 with no synchronizer. The skew that the generator guarantees between the two pins is added to the
 uncertainty of those paths. The partitions use ``clk`` alone.
 
@@ -425,7 +425,7 @@ lost to the synchronizer at release                                     1
 total, after which every output has been quiet for a cycle              14
 ======================================================================  ==========
 
-We take 16 ``clk`` cycles. That also gives the AXI side at least two ``aclk`` edges with the core in
+The plan takes 16 ``clk`` cycles. That also gives the AXI side at least two ``aclk`` edges with the core in
 reset, which it needs to end a four-phase handshake with SLVERR. The AXI reset must last 8 ``aclk``
 cycles: three for its synchronizer, two for the slave's request and response registers, one for the
 bridge to see the request drop, and two to spare. That is 16 ``clk`` cycles as well, so one rule holds
@@ -453,7 +453,7 @@ chains. The top has 4 of its own and brings the 32 partition chains out to its p
 scan ports are in the RTL from the start, with outputs tied low until stitching.
 
 Clock gates sit behind ``ntb_clock_gate``, an integrated clock gate whose test enable is ``scan_en``.
-We place one on every register group with an enable: each queue's head flops, the window registers
+One stands on every register group with an enable: each queue's head flops, the window registers
 and every valid-qualified pipeline stage. Synthesis may infer more.
 
 Threshold voltage
@@ -471,7 +471,7 @@ Partition floorplan
 The partition is a 1.6:1 rectangle at 66% starting utilization, counted over the whole outline with
 macros and scan flip-flops included. The floorplan stage derives the outline from the synthesized
 netlist, counting every flip-flop at the area of its scan twin, so the outline follows the netlist.
-We planned it from the estimate below.
+It was planned from the estimate below.
 
 =============================================  ===========
 item                                           um2
@@ -632,15 +632,15 @@ workload run's activity.
 
 The sixteen data banks draw 40 mW in about 6,000 um2 (6.7 W/mm2), several times the die's average,
 and sign-off counts each partition at about 181 mW over 28,000 um2 (6.4 W/mm2). The M7 pitch is
-therefore tighter over the partitions, and the mesh covers about 60% of M8 and M9. We run the top's
-drop first on the floorplan's grid with the macro powers, before placement. The partition
+therefore tighter over the partitions, and the mesh covers about 60% of M8 and M9. The top's drop is run
+first on the floorplan's grid with the macro powers, before placement. The partition
 share is small because the partition's own drop was estimated near 0.2% in the design review, while
 the top's drop over the banks is the larger risk.
 
 IR drop
 ~~~~~~~
 
-We model the chip's bump array as a bump for each rail every 50 um in both directions, each with a
+The chip's bump array is modelled as a bump for each rail every 50 um in both directions, each with a
 16 um pad. VDD pads stand in columns from the first VDD strap of M9 (x = 5.28 um) and every 50 um
 after it, in rows from y = 12.5 um, and VSS pads in columns from the first VSS strap (x = 2.08 um),
 in rows 25 um higher. That gives 72 pads a rail. The straps of one rail are 6.4 um apart, so a 16 um
@@ -699,7 +699,7 @@ the r15 mesh of 2.0 um straps a pair every 6.4 um covers about 60%, and the same
 read 2.20% and 2.08%, so the trial read low there; with the partition's 0.45% the two levels add
 to 2.65% of the 3% allowed.
 
-We have not analysed:
+Not analysed:
 
 - cells in the early analysis, and the two levels' drops added at one place;
 - the workload's sustained window alone, since sign-off averages the whole run, configuration
@@ -732,7 +732,7 @@ the partition cell inside the GDS must hold what the partition's own GDS holds. 
 the late clock arrivals over the flip-flops and SRAMs of one clock, with derates, so that it compares
 with the cycle budget in Clocks. Clock gates are left out, because they sit early in the tree on purpose.
 
-The requirements give no figure for skew or insertion delay, so we hold the tree to the 20 ps of the
+The requirements give no figure for skew or insertion delay, so the tree is held to the 20 ps of the
 cycle budget at both corners. The checks and their bars are:
 
 ============================  ==========================================  ==============================
@@ -766,7 +766,7 @@ clock-path slew               checked at every corner where a             requir
 No constraint file sets a clock-path slew limit yet, so the report prints the largest slew on the
 tree and the clock nets that carry it without judging them.
 
-We ran the report on the final layouts of runs r15 (partition) and r17 (top, commit 8e2316d). Times
+The report was run on the final layouts of runs r15 (partition) and r17 (top, commit 8e2316d). Times
 are late arrivals in ps, apart from the partition insertion, which is midway between early and late.
 
 =============================================  ==========================  ==========================

@@ -171,7 +171,7 @@ Mutants
 -------
 
 The sign-off mutant check on the bench before the cases above caught 20 of the 30 mutants drawn from
-all modules (66.7%, 85% needed) and 14 of the 20 drawn from control logic (70%). We added a case for
+all modules (66.7%, 85% needed) and 14 of the 20 drawn from control logic (70%). A case was added for
 each survivor from the specification, never by changing the design:
 
 =====================================  ====================================================
@@ -216,8 +216,8 @@ pins while software keeps the rules of the interface specification, so both stay
   after the write has gone, and the cycle that raises ``s_axi_rvalid`` loads the data again, so the pin
   differs only while ``s_axi_rvalid`` is low, where the interface specification leaves it free.
 
-We put each of them by hand into a copy of the RTL, the stuck bit in all four ports, and ran the eleven
-runs in the simulator. Every run passed, as the arguments predict.
+Each of them was put by hand into a copy of the RTL, the stuck bit in all four ports, and the eleven
+runs were run in the simulator. Every run passed, as the arguments predict.
 
 Mutants of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -253,7 +253,7 @@ control logic (85%, 70% needed), in 1,527 s, and then asked for its pending row 
     FAIL  mutants      2 of 3 items passed, 1527 s
             fail pending/*: nothing fails under the pending row ntb_port:mutants: remove the row
 
-The partition's last sign-off run caught the same 26 of 30 and 17 of 20. We wrote cases for two of
+The partition's last sign-off run caught the same 26 of 30 and 17 of 20. Cases were written for two of
 its seven survivors, in runs that the partition's check already repeats:
 
 =====================================  ====================================================
@@ -273,7 +273,7 @@ stuck at 1, control logic)             while 1,000 later writes leave. The depar
                                        or more, so the read never leaves.
 =====================================  ====================================================
 
-We put each survivor by hand into two copies of the RTL. In the first it sits in port 0 alone, behind
+Each survivor was put by hand into two copies of the RTL. In the first it sits in port 0 alone, behind
 a run-time switch, and the bench was built in Verilator with the options of the sign-off bench check.
 The second is a plain edit in all four ports, run in the simulator. The new cases fail on both copies
 with the messages below (one cycle later in the simulator), and pass on the clean RTL in both, where
@@ -388,8 +388,8 @@ starts in a queue with a quota of 11 slots, and a 6-beat one starts in the same 
 later, before the first is enqueued. The design sends the second to the pool, which is correct.
 
 The model now takes the use at a start as the quota charges of every earlier start, less the
-releases before it. It learns each choice at the enqueue, which keeps the order of the starts. We
-also made these changes:
+releases before it. It learns each choice at the enqueue, which keeps the order of the starts. These
+changes were also made:
 
 - TLPs of 1 to 4 beats are followed at once by a second TLP of the same queue. The second fits the
   quota alone, and together with the first it either fills the quota exactly or overflows it by one
@@ -483,7 +483,7 @@ final netlists, partition r15 and top r17      pass     917             7
 =============================================  =======  ==============  ========
 
 The last row is ``make reset-sim`` on the final netlists of runs r15 and r17, which pass with no
-unknown sample. The rows above it were run before the final stage wrote the top's ``final.v``. We ran the same netlist command on the two netlists that the equivalence step wrote
+unknown sample. The rows above it were run before the final stage wrote the top's ``final.v``. The same netlist command was run on the two netlists that the equivalence step wrote
 from the routed repair stage, with the partitions' scan outputs taken off the top's instances
 because that copy of the partition has none. It passes. The partition's ``final.v`` of the earlier
 final stage fails with ``tx0_data`` to ``tx3_data`` unknown at the first departure (cycle 375). In
