@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and saw only the
-requirements and the plan. They worked concrete cases through it and recomputed its budgets. Every
-finding below comes with the case that fails. The fixes are now in the specification and the plan.
+The plan was reviewed by reading, before any design work, in three directions: ordinary operation at
+full rate, limits, errors and mode changes, and the budgets. Every finding below comes with the case
+that fails. The fixes are now in the specification and the plan.
 
 Bench runs are named by their ``+test`` argument, and the verification notes say what each one drives
 and give its result. ``make model`` runs the two Murphi models, one of the messages and one of the
@@ -179,7 +179,7 @@ First review
      - Every bench run passes on the wrapper's model. Sign-off ``macros`` passes 11 of 11 items on the
        partition (run r15) and 15 of 15 on the top (run r16).
 
-The reviewers found the macro area, the aspect ratios, the pin counts against edge tracks, the 8 um
+The review found the macro area, the aspect ratios, the pin counts against edge tracks, the 8 um
 channels, the port budgets, the five-cycle latency with the LUT read and the header macro's alternate
 cycles sound. The grant-to-egress bench (``make latency-check``) measured 5 cycles on all 976 TLPs
 against the 7 allowed.
