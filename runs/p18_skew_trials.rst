@@ -1,10 +1,11 @@
-Partition clock skew: trials p18a to p18d
+Partition clock skew: trials p18a to p18e
 =========================================
 
 The partition's skew stays at 48.5 ps (SS) and 30.5 ps (FF) on run r15 against the plan's 20 ps
-budget. Four more trials were run on copies of the checkout at commit 6880e07, each the whole
-partition flow from the floorplan at 4 threads with one setting changed. None reached the budget,
-and none was adopted. The figures come from the layout report's clock section, run on each trial's
+budget. Five more trials were run on copies of the checkout at commit 6880e07. The first four ran the
+whole partition flow from the floorplan at 4 threads with one setting changed, and none reached
+the budget. The fifth, p18e, changed the routed repair stage only and reached it (17.5 ps and
+16.0 ps); it was not adopted in release 1.0 (below). The figures come from the layout report's clock section, run on each trial's
 database on extracted wires, one corner a session.
 
 Where the spread comes from
@@ -59,6 +60,43 @@ Findings
   the routed repair then widens it again, and the insertion delay rises by 30 ps.
 - A budget of 0 (no skew on purpose) leaves the tree less even, not more.
 - The fix that the figures point to is on the routed layout: the clock balance of p17, with the
-  stray registers of a leaf net moved to the nearest leaf buffer behind the same gate and a tighter
-  tolerance for the leaves. It has not been tried; adopting it needs the partition's and the top's
-  whole sign-off again.
+  stray registers of a leaf net moved to the nearest leaf buffer behind the same gate. Trial p18e
+  below tried it.
+
+Trial p18e: stray registers and the clock balance
+-------------------------------------------------
+
+The change (``runs/p18e_clock_balance.patch``, for ``git apply`` on the release commit) adds a step
+to the clock balance of the first routed repair pass and turns the balance on for the partition
+(4 rounds, 4 ps tolerance, 60 ps slew limit). Before the rounds, every register farther than 20 um
+from its leaf buffer moves to the nearest leaf buffer behind the same clock gate (or the same free
+tree) that lies within 20 um and drives at most 40 pins; the SRAMs stay, since their clock pins sit
+at their edge. The moved nets lose their wires and are routed again, and the wires are extracted
+before the first round.
+
+It ran at 4 threads on r15's routed layout: the step itself, routed and saved, and then the three
+routed repair passes from that layout with the step in place (it found nothing more to move).
+
+==============================================  ================  ================
+state                                           skew SS (ps)      skew FF (ps)
+==============================================  ================  ================
+r15 routed                                      47.8              30.6
+after 205 registers moved, routed again         53.2              29.8
+after balance rounds 1 to 4 (cells resized)     19.3, 16.3, 17.4  16.3, 16.1, 16.6
+                                                (rounds 2 to 4)   (rounds 2 to 4)
+after the three routed repair passes            17.5              16.0
+==============================================  ================  ================
+
+The rounds resized 251, then fewer, then 19 and 8 cells. After the repair passes the partition
+meets setup by 23.7 ps and hold by 10.1 ps in the functional mode on extracted wires (r15: 6.9 and
+10.1 ps), the router reports no violation, and the layout report's skew rows pass at both corners
+(earliest ``u_admit.hold_hdr[2]`` at SS and ``u_tx.tx_data[374]`` at FF). A first version that also
+moved the SRAMs' clock pins, judged by the macros' centres, left 98.8 ps at SS and was corrected.
+The first pass took 21 minutes, most of it in the balance's sizing trials, against under a minute
+for r15's.
+
+It was not adopted in release 1.0: it changes the partition's layout, its views and so the top's,
+and both whole sign-offs would have to run again on the new layouts, which did not fit beside the
+release's own sign-off. The 8-thread run of the whole flow with the change, the top on the new
+views, flat timing, the layout report and both whole sign-offs remain to be run. Its run time
+would also add about 20 minutes to the landing check.
