@@ -6,7 +6,8 @@ ntb_port,bench_egress_gbps,2342.8
 ntb_port,bench_ingress_gbps,2342.7
 ntb_port,bench_ready_to_egress_cycles,6
 ntb_port,bench_single_queue_cycles_per_tlp,3
-ntb_port,bench_uneven_egress_gbps,2350.2
+ntb_port,bench_single_read_queue_cycles_per_tlp,3
+ntb_port,bench_uneven_egress_gbps,2349.3
 ntb_port,cell_area_um2,13263.1
 ntb_port,core_area_um2,27564.1
 ntb_port,die_area_um2,28305.9
