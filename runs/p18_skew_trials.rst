@@ -1,11 +1,12 @@
-Partition clock skew: trials p18a to p18e
+Partition clock skew: trials p18a to p18f
 =========================================
 
 The partition's skew stays at 48.5 ps (SS) and 30.5 ps (FF) on run r15 against the plan's 20 ps
-budget. Five more trials were run on copies of the checkout at commit 6880e07. The first four ran the
+budget. Six more trials were run on copies of the checkout at commit 6880e07. The first four ran the
 whole partition flow from the floorplan at 4 threads with one setting changed, and none reached
 the budget. The fifth, p18e, changed the routed repair stage only and reached it (17.5 ps and
-16.0 ps); it was not adopted in release 1.0 (below). The figures come from the layout report's clock section, run on each trial's
+16.0 ps); it was not adopted in release 1.0 (below). The sixth, p18f, ran the same change in one
+pass and stopped in the routed repair. The figures come from the layout report's clock section, run on each trial's
 database on extracted wires, one corner a session.
 
 Where the spread comes from
@@ -94,6 +95,15 @@ meets setup by 23.7 ps and hold by 10.1 ps in the functional mode on extracted w
 moved the SRAMs' clock pins, judged by the macros' centres, left 98.8 ps at SS and was corrected.
 The first pass took 21 minutes, most of it in the balance's sizing trials, against under a minute
 for r15's.
+
+A second run, p18f, put the step and the rounds in one pass from r15's routed layout, as the patch
+would run in the flow, and let an even sample of at most 64 sinks stand for a larger group in the
+sizing trials. Its four rounds took 15 minutes instead of about 20 for the first round alone, and
+reached 16.6 ps at SS and 17.3 ps at FF. The routed repair that follows then failed: the output
+``tx_crd_valid``, which the pass gives a port buffer as on r15, was left open by the repair's
+routing, every repair round was undone (setup -22.1 ps before them), and the placement check
+stopped the stage. The cause was not found in this session; p18e, which routed and saved the moved
+registers in a pass of its own, did not meet it.
 
 It was not adopted in release 1.0: it changes the partition's layout, its views and so the top's,
 and both whole sign-offs would have to run again on the new layouts, which did not fit beside the
