@@ -16,7 +16,9 @@ bench check passed every item, and the gate-level runs passed 22 of 22 at each l
 flat timing, the four-state reset simulation and the layout report ran on the same layouts (run
 record "Clock balance on extracted wires"). Two items stay open: the partition's clock skew against
 the plan's 20 ps, and the AXI read of R7 during a core reset, which the bench does not check. They
-are listed under Open after sign-off.
+are listed under Open after sign-off. The release call of 1.0 (release notes) rebuilt both layouts
+from a clean clone and ran the same checks again with the release bars, with the results that the
+release notes give.
 
 First review
 ------------

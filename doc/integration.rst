@@ -6,7 +6,9 @@ The block measures 875.07 x 194.94 um (4.49:1, run r17), and each of its four ``
 partitions 212.22 x 133.38 um (1.59:1, run r15). The partitions stand in a row along the south edge,
 7.81 um apart, facing the ports' transaction layers, and the switch core lies beyond the north edge.
 These notes give what the chip must provide around the block and what software must keep to. The
-pins themselves are specified in the interface specification.
+pins themselves are specified in the interface specification. They describe release 1.0 (commit
+6880e07, layouts of runs r15 and r17), which is not signed off under the release bars: the release
+notes say which items are open.
 
 The core stands 1.08 um inside the die on every side. Below the partitions a band of 16 rows
 (4.32 um) holds a buffer for each south-edge port, and a north strip of 55 um holds the LUTs, the
@@ -287,7 +289,8 @@ Hand-off views
 ``build/handoff/ntb_top`` and those of ``ntb_port`` into ``build/handoff/ntb_port``. The chip places
 ``ntb_top``. The partition's layout is already merged into the top's GDS, so its views are needed
 only to read the top's netlist and to time across the levels. The run records say which run the
-layouts come from and whether that run signed off.
+layouts come from and whether that run signed off. The release call of 1.0 built these views from a
+clean clone of 6880e07, and its ``handoff`` check passed.
 
 ============================  ======================================================================
 file                          content

@@ -289,7 +289,9 @@ posted backlog decrement     ordering  ``port 0: 1 TLPs never left`` (cycle 7,35
 
 The partition's mutant check, run alone on the layout of r15 with these cases (``signoff run
 --only mutants``, 1,262 s at 8 jobs; not a whole sign-off), caught 27 of 30 (90%) and 18 of 20 in
-control logic (90%). Survivors 19 and 96 are caught, and 20, 25, 27, 98 and 99 remain.
+control logic (90%). Survivors 19 and 96 are caught, and 20, 25, 27, 98 and 99 remain. The
+partition's whole sign-off in the release call of 1.0 (release notes) gave the same: 27 of 30 and
+18 of 20, with the same five survivors, and the top's gave 29 of 30 and 19 of 20, with survivors 20 and 110.
 
 The other five cannot be seen at the top's pins. Each copy with one of them passed all eleven runs in
 both simulators, as the arguments predict:

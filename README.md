@@ -19,29 +19,41 @@ in `doc/integration.rst`), the review of the plan in `doc/design_review.rst`, th
 Status
 ------
 
-Both levels are **signed off**: the machine's `signoff` command ended `SIGNOFF PASS` on the whole run
-of the partition on the layout of run r15 (`runs/signoff_ntb_port.txt`) and of the top on the layout
-of run r17 (`runs/signoff_ntb_top.txt`), whose `levels` check read the partition's passing run. The
-figures below are from those two layouts, built from commit 8e2316d; the landing check's builds on
-clean clones of commits 9577ace and a970867 gave both final DEFs byte for byte. The top's sign-off ran from commit
-905c621, which holds the same flow.
+**Release 1.0 is commit 6880e07** (release notes in `doc/release_1.0.rst`), with the layouts of runs
+r15 (partition) and r17 (top). Its release sign-off, `make signoff RELEASE=1` on a clean clone of
+6880e07 with an empty build folder, rebuilt both final DEFs byte for byte and **did not pass the
+release bars** (`runs/release_1.0_signoff.txt`):
+
+- partition: `SIGNOFF FAIL` on `record` alone, 28 checks passed. The recorded figures lacked one
+  bench figure that a bench change had added; a bench-only run with `--record` has added it since
+  (commit 8a02044).
+- top: `SIGNOFF FAIL` on `levels` alone, 29 checks passed: `levels` needs the partition's run of the
+  same call to pass.
+- own checks: 19 of 20 passed; the layout report failed on the partition's clock skew (below),
+  which the release bars do not let the pending list cover.
+
+Without the release bars, both levels ended `SIGNOFF PASS` in their last whole sign-off: the
+partition on r15 (`runs/signoff_ntb_port.txt`) and the top on r17 (`runs/signoff_ntb_top.txt`),
+whose `levels` check read the partition's passing run. The figures below are from r15 and r17 and
+the release build of them.
 
 - Closed: the specification and its review table, the RTL (frozen), the reference model and a
   self-checking bench whose eleven runs pass, both levels routed with no router violation and proved
   equal to the RTL, scan shift through every chain, the four-state reset simulation, flat timing
   across both levels in both modes at SS and FF, the top's clock tree (skew, the `aclk` pair and the
   partitions' insertion within 20 ps at SS and FF), the hand-off views (`make handoff`) and the Vt-mix
-  reports.
-- Open: the partition's clock skew, 48.5 ps at SS and 30.5 ps at FF against the plan's 20 ps (run
-  r15), where three attempts missed; the best, a clock balance on extracted wires, reached 21.0 and
-  22.1 ps and was not adopted (run record "Clock balance on extracted wires"). Every path of the
-  partition meets setup and hold. It is the only item in `signoff/pending` (a row for SS and one for FF).
-- Not run: `make signoff` from a clean checkout (both whole sign-offs and the own checks in one
-  call), and with it the release bars (`signoff run --release`). Release 1.0 has not been cut.
-- Five mutants of the partition's draw and two of the top's survive the sign-off mutant check. The
-  bench now kills two more of the partition's (19 and 96, seen on copies with the mutant put in by
-  hand and in the partition's mutant check run alone), the egress unit bench catches a third (99),
-  and the test plan gives for each survivor the argument why no pin of the top sees it.
+  reports of the release build.
+- Open: the partition's clock skew, 48.5 ps at SS and 30.5 ps at FF against the plan's 20 ps (r15),
+  the one item in `signoff/pending` (a row for SS and one for FF); every path of the partition meets
+  setup and hold, and the sign-off's own clock checks pass. Trial p18e, on a copy of r15's routed
+  layout, reached 17.5 and 16.0 ps by moving registers far from their leaf buffer to a nearer leaf
+  behind the same gate and balancing the tree on extracted wires (run record "Partition clock skew:
+  trials p18a to p18f", with the change as `runs/p18e_clock_balance.patch`). It changes both levels'
+  layouts and was not adopted in 1.0; both whole sign-offs must run again on it.
+- Open: the release sign-off itself, to be run again once the skew is closed.
+- Five mutants of the partition's draw and two of the top's survive the sign-off mutant check; the
+  egress unit bench catches one of them (99), and the test plan gives for each survivor the argument
+  why no pin of the top sees it.
 
 Targets and results
 -------------------
@@ -54,6 +66,7 @@ typical-only views, so those figures are estimates.
 | core clock | 1.15 GHz (869.565 ps) at SS 0.63 V 100 C, 26 ps setup and 8 ps hold uncertainty | sign-off slack: partition +12.4 / +6.8 ps, top +35.8 / +12.0 ps at every corner and mode | r15, r17 |
 | flat timing, both levels | as above | setup +6.9 ps (SS), hold +9.7 ps (FF), both modes pass | r17, `make flat-timing` |
 | sign-off | SIGNOFF PASS | partition 27 checks; top 29 checks | r15, r17 |
+| release sign-off | SIGNOFF PASS with the release bars, every own check passing | not met: partition `record` (fixed since), top `levels` (follows from the partition), own layout report on the partition's skew | release-1.0 |
 | throughput | 2,332 Gb/s per block (goal) | 2,342.8 Gb/s egress, 2,342.7 Gb/s ingress (bench workload) | bench |
 | single-queue rate | one TLP every 3 cycles | 3.00 cycles per TLP (bench uneven) | bench |
 | grant to egress | at most 7 cycles | 5 cycles for all 976 TLPs measured | `make latency-check` |
@@ -82,6 +95,7 @@ Deliverables
 | hand-off views: GDS, LEF, Liberty and SPEF at slow, typical and fast, netlist, one stand-alone SDC a mode and corner | `flow/handoff.tcl`, `scripts/handoff_*` | `make handoff`: `build/handoff/LEVEL/` with a README and a manifest |
 | Vt-mix report of each level | `scripts/vt_mix_report.tcl` | `make vt-mix RUN=...`: `build/vt-mix/`, committed as `runs/vt_mix_*.txt` |
 | sign-off | `signoff/` | `make signoff`: `build/signoff/LEVEL/`, excerpts in `runs/signoff_*.txt` |
+| release notes and release sign-off | `doc/release_1.0.rst` | `make signoff RELEASE=1`: as above, excerpt in `runs/release_1.0_signoff.txt` |
 
 Building
 --------
@@ -102,7 +116,7 @@ machine's `signoff` command. Results go to `build/`.
 | `make flat-timing`, `make layout-report`, `make ir-early` | flat timing across the levels, Vt mix, outline, channels, pins and clock report, early drop |
 | `make handoff`, `make vt-mix`, `make pictures` | hand-off views, Vt-mix reports, the README's pictures |
 | `make early` | early sign-off on the placed levels |
-| `make signoff` | whole sign-off of each level in turn, then every own check and its failing case |
+| `make signoff` | whole sign-off of each level in turn (the partition's beside the top's layout), every own check and its failing case beside the top's; `RELEASE=1` applies the release bars and an empty pending list; only `SIGNOFF PASS` passes a level |
 | `make model` | the two Murphi models (needs Debian's `rumur`; outside CI) |
 | `make ci` | the landing check, as `.ci/run` calls it |
 
