@@ -245,7 +245,7 @@ Open after sign-off
 -------------------
 
 Sign-off does not judge these items. The first stands in the pending list of the project's own checks
-with its figures and the three attempts that missed it, and every path of the partition meets setup
+with its figures and the attempts on it, and every path of the partition meets setup
 and hold at both corners. The second is a gap in the bench.
 
 ==========================================  ============================================  =====  ======
@@ -256,9 +256,11 @@ AXI read during a core reset                SLVERR not checked, coverage point u
 ==========================================  ============================================  =====  ======
 
 The partition's tree leaves the clock-tree stage at 16 ps on placement estimates, and the routed
-wires spread it to 47.8 ps. The best attempt, the clock balance on extracted wires on a copy of the
-partition, reached 21.0 ps at SS and 22.1 ps at FF and was not adopted (run record "Clock balance on
-extracted wires"). The flat timing, partition insertion, clock pair and top skew items of run r16
+wires spread it to 47.8 ps. Of the attempts on copies of the partition, the clock balance on
+extracted wires reached 21.0 ps at SS and 22.1 ps at FF (run record "Clock balance on extracted
+wires"), and the same balance after moving registers that lay far from their leaf buffer reached
+17.5 ps and 16.0 ps (trial p18e, run record "Partition clock skew: trials p18a to p18f"). Neither
+is adopted in release 1.0, since both whole sign-offs would have to run again. The flat timing, partition insertion, clock pair and top skew items of run r16
 are closed on r17. The 20 ps bars come from the skew item of the cycle budget (plan, Clocks).
 
 Size

@@ -34,8 +34,8 @@ release bars** (`runs/release_1.0_signoff.txt`):
 
 Without the release bars, both levels ended `SIGNOFF PASS` in their last whole sign-off: the
 partition on r15 (`runs/signoff_ntb_port.txt`) and the top on r17 (`runs/signoff_ntb_top.txt`),
-whose `levels` check read the partition's passing run. The figures below are from r15 and r17 and
-the release build of them.
+whose `levels` check read the partition's passing run. The figures below are from r15 and r17 (built from commit 8e2316d) and from the release build of
+them (commit 6880e07), which gave the same values.
 
 - Closed: the specification and its review table, the RTL (frozen), the reference model and a
   self-checking bench whose eleven runs pass, both levels routed with no router violation and proved
@@ -63,24 +63,24 @@ typical-only views, so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.15 GHz (869.565 ps) at SS 0.63 V 100 C, 26 ps setup and 8 ps hold uncertainty | sign-off slack: partition +12.4 / +6.8 ps, top +35.8 / +12.0 ps at every corner and mode | r15, r17 |
-| flat timing, both levels | as above | setup +6.9 ps (SS), hold +9.7 ps (FF), both modes pass | r17, `make flat-timing` |
+| core clock | 1.15 GHz (869.565 ps) at SS 0.63 V 100 C, 26 ps setup and 8 ps hold uncertainty | sign-off slack: partition +12.4 / +6.8 ps, top +35.8 / +12.0 ps at every corner and mode | r15, r17, release-1.0 |
+| flat timing, both levels | as above | setup +6.9 ps (SS), hold +9.7 ps (FF), both modes pass | r17, release-1.0, `make flat-timing` |
 | sign-off | SIGNOFF PASS | partition 27 checks; top 29 checks | r15, r17 |
 | release sign-off | SIGNOFF PASS with the release bars, every own check passing | not met: partition `record` (fixed since), top `levels` (follows from the partition), own layout report on the partition's skew | release-1.0 |
 | throughput | 2,332 Gb/s per block (goal) | 2,342.8 Gb/s egress, 2,342.7 Gb/s ingress (bench workload) | bench |
 | single-queue rate | one TLP every 3 cycles | 3.00 cycles per TLP (bench uneven) | bench |
 | grant to egress | at most 7 cycles | 5 cycles for all 976 TLPs measured | `make latency-check` |
 | coverage | 90 % of lines and branches | 99.6 % of lines, 99.0 % of branches (top, r17) | sign-off |
-| mutants | 85 % of 30, 70 % of 20 in control | top 96.7 %, 95 % (r17); partition 90 %, 90 % (r15 layout, mutant check alone with the present bench; 86.7 %, 85 % in its whole sign-off) | sign-off |
+| mutants | 85 % of 30, 70 % of 20 in control | top 96.7 %, 95 %; partition 90 %, 90 % | release-1.0 (the same on r17 for the top) |
 | reset | no control output unknown after reset | none on the RTL or the final netlists | `make reset-sim` |
 | scan | every chain shifts | 8 partition chains, 36 top chains | `make scan-shift` |
 | cells | at most 126,000 per partition and 56,000 at the top (locked ceiling); planned 63,000 and 28,000, corrected to about 73,500 and 16,700 at DOMAINS 8 | 73,456 per partition, 16,746 top (synthesized) | run record "RTL freeze", sign-off `size` |
 | SRAMs | 80 | 18 per partition, 8 at the top | layout |
-| Vt | RVT and LVT only | no SLVT instance; LVT 8.8 % of the partition's logic cells, 10.0 % of the top's | `runs/vt_mix_*.txt` |
+| Vt | RVT and LVT only | no SLVT instance; LVT 8.8 % of the partition's logic cells, 10.0 % of the top's | release-1.0, `runs/vt_mix_*.txt` |
 | outline | partition 1.6:1, top about 4.5:1, channels at most 8 um; die at most 28,310 and 170,600 um2 | 212.22 x 133.38 um, 875.07 x 194.94 um (28,306 and 170,586 um2), 7.81 um | r15, r17 |
 | utilization | 66 % start in partitions | 70.5 % of the partition's core after the routed repair | r15, layout report |
 | layers, router DRC | M1-M6 partition, M1-M7 top, M8/M9 power; no router violation | as specified; 0 violations at both levels | CI, r15, r17 |
-| clock skew | 20 ps | top 13.3 ps (SS), 12.9 ps (FF); partition 48.5 ps, 30.5 ps (open) | r17, r15 |
+| clock skew | 20 ps | top 13.3 ps (SS), 12.9 ps (FF); partition 48.5 ps, 30.5 ps (open) | r17, r15, release-1.0 |
 | `aclk` pair, partition insertion | 20 ps | 0.8 / -1.9 ps; 4.6 / 7.3 ps | r17 |
 | IR drop | 0.5 % partition, 2.5 % top | partition 0.45 % and 0.46 % (r15); top 2.20 % and 2.08 % with the partitions' power (r17) | sign-off |
 | DRC, LVS, equivalence | clean, equal to the RTL | pass at both levels | sign-off |
@@ -91,7 +91,7 @@ Deliverables
 | deliverable | source | where `make` puts it |
 |---|---|---|
 | technology set-up and its cell list | `tech/setup.tcl`, `tech/cells.txt` (the script's output, committed) | `make tech`: `build/tech/` |
-| signed-off databases and GDS | the flow in `flow/` | `make final`: `build/ntb_port/final.{odb,def,v,gds}`, `build/ntb_top/final.*` |
+| databases and GDS (signed off without the release bars, see Status) | the flow in `flow/` | `make final`: `build/ntb_port/final.{odb,def,v,gds}`, `build/ntb_top/final.*` |
 | hand-off views: GDS, LEF, Liberty and SPEF at slow, typical and fast, netlist, one stand-alone SDC a mode and corner | `flow/handoff.tcl`, `scripts/handoff_*` | `make handoff`: `build/handoff/LEVEL/` with a README and a manifest |
 | Vt-mix report of each level | `scripts/vt_mix_report.tcl` | `make vt-mix RUN=...`: `build/vt-mix/`, committed as `runs/vt_mix_*.txt` |
 | sign-off | `signoff/` | `make signoff`: `build/signoff/LEVEL/`, excerpts in `runs/signoff_*.txt` |
