@@ -129,9 +129,13 @@ The test command is `make ci` (through `.ci/run`, which installs what it needs f
 PASS or FAIL line per step with its wall time and ends with a line `N passed, N failed`. It runs
 independent steps side by side: the function sign-off and the unit, reset and latency simulations
 beside synthesis and layout, which keep 8 threads, and then the checks on the final layouts in three
-lanes. On a clean clone of commit a970867, with an empty HOME and 8 threads, the landing check
-passed 28 of 28 steps in 43 minutes, against the 30 that CI aims at. The function sign-off (6 jobs)
-sets that time; the flow and the checks on the final layouts were done after about 36 minutes.
+lanes. On a clean clone of commit 23ddbde, with an empty HOME and 8 threads, the landing check
+passed 28 of 28 steps in 43 minutes, against the 30 that CI aims at, and its build gave both final
+DEFs of r15 and r17 byte for byte. The function sign-off (6 jobs) sets that time, and within it the
+sign-off's own mutant check of the top (drawing the mutants, building the mutated model and running
+it, about 12, 15 and 12 minutes on the landing check of a970867); the flow and the checks on the
+final layouts were done after about 36 minutes. CI time stays open: the project found no way to
+shorten that check other than leaving it out of the landing check.
 
 Sign-off is the machine's `signoff` command, configured in `signoff/ntb_port.toml` and
 `signoff/ntb_top.toml` with the specification's locked limits. Only `SIGNOFF PASS` is signed off.
