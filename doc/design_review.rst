@@ -259,9 +259,9 @@ The partition's tree leaves the clock-tree stage at 16 ps on placement estimates
 wires spread it to 47.8 ps. Of the attempts on copies of the partition, the clock balance on
 extracted wires reached 21.0 ps at SS and 22.1 ps at FF (run record "Clock balance on extracted
 wires"), and the same balance after moving registers that lay far from their leaf buffer reached
-17.5 ps and 16.0 ps (trial p18e, run record "Partition clock skew: trials p18a to p18f"). Neither
-is adopted in release 1.0, since both whole sign-offs would have to run again. The flat timing, partition insertion, clock pair and top skew items of run r16
-are closed on r17. The 20 ps bars come from the skew item of the cycle budget (plan, Clocks).
+17.5 ps and 16.0 ps (trial p18e, run record "Partition clock skew: trials p18a to p18g"). Neither
+is adopted in release 1.0, since both whole sign-offs would have to run again. The flat timing,
+partition insertion, clock pair and top skew items of run r16 are closed on r17. The 20 ps bars come from the skew item of the cycle budget (plan, Clocks).
 
 Size
 ----

@@ -793,7 +793,7 @@ estimates, and the routed wires spread it to 47.8 ps at SS; three attempts to cl
 record "Clock balance on extracted wires"). On a copy of the routed layout, moving the registers
 that lay more than 20 um from their leaf buffer to a nearer leaf behind the same gate, and then the
 clock balance on extracted wires, gave 17.5 ps at SS and 16.0 ps at FF (trial p18e, run record
-"Partition clock skew: trials p18a to p18f"); it is not in release 1.0.
+"Partition clock skew: trials p18a to p18g"); it is not in release 1.0.
 
 On run r05 the same report found 349 ps of skew in the partition, where one leaf carried 8 SRAM
 clock pins at 898 ps of slew. The SRAM clock pins now stay on the tree (Clock trees).

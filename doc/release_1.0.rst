@@ -91,9 +91,10 @@ What is open
   routed layout, moved registers that lay more than 20 um from their leaf buffer to a nearer leaf
   behind the same clock gate and then balanced the tree on extracted wires: 17.5 ps at SS and
   16.0 ps at FF, with setup +23.7 ps and hold +10.1 ps (run record "Partition clock skew: trials p18a
-  to p18f", with the change as a patch). It changes both levels' layouts, so it waits for the next
-  release and its two whole sign-offs; run in one pass (p18f), the routed repair after it left an
-  output open, which must be understood first.
+  to p18g", with the change as a patch). It changes both levels' layouts, so it waits for the next
+  release and its two whole sign-offs. Run in one pass (p18f), the routed repair after it left an
+  output open; with the step in a pass of its own and a faster balance (p18g) it gave 16.3 ps and
+  16.2 ps with setup +0.5 ps, so the step belongs in a stage of its own.
 - The top's ``levels`` check, which needs the partition's sign-off of the same call to pass.
 - Five mutants of the partition's draw (20, 25, 27, 98, 99) and two of the top's (20, 110) survive;
   the test plan gives for each the argument why no pin of the top sees it, and the egress unit bench

@@ -1,12 +1,13 @@
-Partition clock skew: trials p18a to p18f
+Partition clock skew: trials p18a to p18g
 =========================================
 
 The partition's skew stays at 48.5 ps (SS) and 30.5 ps (FF) on run r15 against the plan's 20 ps
-budget. Six more trials were run on copies of the checkout at commit 6880e07. The first four ran the
+budget. Seven more trials were run on copies of the checkout at commit 6880e07. The first four ran the
 whole partition flow from the floorplan at 4 threads with one setting changed, and none reached
 the budget. The fifth, p18e, changed the routed repair stage only and reached it (17.5 ps and
 16.0 ps); it was not adopted in release 1.0 (below). The sixth, p18f, ran the same change in one
-pass and stopped in the routed repair. The figures come from the layout report's clock section, run on each trial's
+pass and stopped in the routed repair; the seventh, p18g, kept two passes with a faster balance and
+reached 16.3 ps and 16.2 ps. The figures come from the layout report's clock section, run on each trial's
 database on extracted wires, one corner a session.
 
 Where the spread comes from
@@ -104,6 +105,14 @@ reached 16.6 ps at SS and 17.3 ps at FF. The routed repair that follows then fai
 routing, every repair round was undone (setup -22.1 ps before them), and the placement check
 stopped the stage. The cause was not found in this session; p18e, which routed and saved the moved
 registers in a pass of its own, did not meet it.
+
+A third run, p18g, at 8 threads, kept the two passes of p18e and the sampled groups of p18f: the
+step in a pass of its own, routed and saved, then the three routed repair passes with the balance.
+The rounds gave 25.2, 18.3, 16.3 and 16.3 ps at SS and 21.7, 16.2, 16.7 and 16.3 ps at FF, and the
+first repair pass took 12 minutes. After the three passes the layout report's skew rows pass at
+16.3 ps (SS) and 16.2 ps (FF); setup is met by 0.5 ps and hold by 10.1 ps in the functional mode,
+and the router reports no violation. The step therefore belongs in a stage of its own between the
+routing and the routed repair.
 
 It was not adopted in release 1.0: it changes the partition's layout, its views and so the top's,
 and both whole sign-offs would have to run again on the new layouts, which did not fit beside the

@@ -48,3 +48,4 @@ p18c,2026-12-25,ntb_port,6880e07,detailed route,8,,,,,,,,,trial at 4 threads: tr
 p18d,2026-12-25,ntb_port,6880e07,detailed route,8,,,,,,,,,trial at 4 threads: tree -max_skew 0; skew 56.5/44.9 after routing; stopped
 p18e,2026-12-25,ntb_port,6880e07,routed repair,8,,,,23.7,0,10.1,0,0,trial at 4 threads on r15's routed layout: stray registers moved to a nearer leaf behind the same gate and the clock balance (4 rounds; 4 ps); skew 17.5/16.0 against 48.5/30.5; not adopted in release 1.0 (runs/p18e_clock_balance.patch)
 p18f,2026-12-25,ntb_port,6880e07,routed repair,8,,,,,,,,,trial at 4 threads: the p18e change in one pass with groups sampled to 64 sinks; balance 16.6/17.3 in 15 minutes; the routed repair then left tx_crd_valid open and the placement check stopped the stage
+p18g,2026-12-25,ntb_port,6880e07,routed repair,8,,,,0.5,0,10.1,0,0,trial at 8 threads on r15's routed layout: the p18e step in a pass of its own then the balance with groups sampled to 64 sinks; skew 16.3/16.2 against 48.5/30.5; not adopted in release 1.0

@@ -48,7 +48,7 @@ them (commit 6880e07), which gave the same values.
   setup and hold, and the sign-off's own clock checks pass. Trial p18e, on a copy of r15's routed
   layout, reached 17.5 and 16.0 ps by moving registers far from their leaf buffer to a nearer leaf
   behind the same gate and balancing the tree on extracted wires (run record "Partition clock skew:
-  trials p18a to p18f", with the change as `runs/p18e_clock_balance.patch`). It changes both levels'
+  trials p18a to p18g", with the change as `runs/p18e_clock_balance.patch`). It changes both levels'
   layouts and was not adopted in 1.0; both whole sign-offs must run again on it.
 - Open: the release sign-off itself, to be run again once the skew is closed.
 - Five mutants of the partition's draw and two of the top's survive the sign-off mutant check; the
