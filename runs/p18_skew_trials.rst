@@ -112,7 +112,9 @@ The rounds gave 25.2, 18.3, 16.3 and 16.3 ps at SS and 21.7, 16.2, 16.7 and 16.3
 first repair pass took 12 minutes. After the three passes the layout report's skew rows pass at
 16.3 ps (SS) and 16.2 ps (FF); setup is met by 0.5 ps and hold by 10.1 ps in the functional mode,
 and the router reports no violation. The step therefore belongs in a stage of its own between the
-routing and the routed repair.
+routing and the routed repair. ``runs/p18g_clock_balance.patch`` holds p18g's code and settings; it
+ran the step through a separate script that reads the routed layout, extracts, sources the clock
+balance with no rounds and saves the result, which the flow does not have yet.
 
 It was not adopted in release 1.0: it changes the partition's layout, its views and so the top's,
 and both whole sign-offs would have to run again on the new layouts, which did not fit beside the
