@@ -234,6 +234,142 @@ proc balance_report {title aim} {
   puts "$title: [join $parts {, }]"
 }
 
+# STRAY REGISTERS
+# The tree builder leaves some registers far from their leaf buffer, and
+# their leaf nets late. Each register farther than balance_stray_distance
+# from its leaf buffer moves to the nearest leaf buffer behind the same clock
+# gate, if that lies within the distance and drives at most 40 pins. This step
+# runs in a stage of its own (stray.tcl, which sets clock_stray_pass) and ends
+# there, after the moved registers' clock nets are routed again; the sizing
+# rounds below run in the first routed repair pass on its result. Run in one
+# session with the rounds, the repair after them left an output unrouted and
+# failed legalisation (trial p18f).
+proc db_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc db_clock_input {inst} {
+  set master [[$inst getMaster] getName]
+  return [$inst findITerm [expr {[string match ICGx* $master] ? "CLK" : "A"}]]
+}
+
+proc db_gate_of {inst} {
+  while {1} {
+    set net [[db_clock_input $inst] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return root
+    }
+    if {[string match ICGx* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set inst $driver
+  }
+}
+
+proc db_output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+proc db_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && ![string match BUFx* $master] && ![string match ICGx* $master]
+        && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+if {[info exists clock_stray_pass] && [info exists balance_stray_distance]} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$balance_stray_distance * $dbu}]
+  set leaves {}
+  foreach node $nodes {
+    set inst [$block findInst $node]
+    set net [db_output_net $inst]
+    if {$inst eq "NULL" || $net eq "" || [llength [db_sinks $net]] == 0} {
+      continue
+    }
+    set gate [expr {[string match ICGx* [[$inst getMaster] getName]] ? [$inst getName] : [db_gate_of $inst]}]
+    lappend leaves [list $inst $net $gate {*}[db_center $inst]]
+  }
+  set moved 0
+  set touched [dict create]
+  foreach leaf $leaves {
+    lassign $leaf inst net gate x y
+    foreach iterm [db_sinks $net] {
+      lassign [db_center [$iterm getInst]] sx sy
+      if {abs($sx - $x) + abs($sy - $y) <= $reach} {
+        continue
+      }
+      set best ""
+      set best_distance $reach
+      foreach other $leaves {
+        lassign $other other_inst other_net other_gate ox oy
+        if {$other_gate ne $gate || $other_inst eq $inst || ![string match BUFx* [[$other_inst getMaster] getName]]
+            || [llength [$other_net getITerms]] > 41} {
+          continue
+        }
+        set distance [expr {abs($sx - $ox) + abs($sy - $oy)}]
+        if {$distance < $best_distance} {
+          set best $other_net
+          set best_distance $distance
+        }
+      }
+      if {$best ne ""} {
+        $iterm disconnect
+        $iterm connect $best
+        dict set touched [$net getName] $net
+        dict set touched [$best getName] $best
+        incr moved
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "clock balance: [llength $leaves] leaf nets, $moved stray registers moved to a nearer leaf behind the same gate"
+  if {$moved > 0} {
+    balance_route
+  }
+}
+if {[info exists clock_stray_pass]} {
+  return
+}
+
+# SAMPLES
+# A group of many sinks is stood for by an even sample of them in the sizing
+# trials, which keeps a round's time near that of the leaves.
+proc sample_pins {pins} {
+  global balance_sample
+  if {![info exists balance_sample] || [llength $pins] <= $balance_sample} {
+    return $pins
+  }
+  set step [expr {double([llength $pins]) / $balance_sample}]
+  set sample {}
+  for {set index 0} {$index < $balance_sample} {incr index} {
+    lappend sample [lindex $pins [expr {int($index * $step)}]]
+  }
+  return $sample
+}
+
 # ROUNDS
 # Each round sizes the cells whose groups stray furthest on the present
 # wires, from the root down, then the cells before the partitions' pins and
@@ -248,7 +384,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     if {[dict exists $node_blocks $node] || ![dict exists $node_sinks $node]} {
       continue
     }
-    set pins [dict get $node_sinks $node]
+    set pins [sample_pins [dict get $node_sinks $node]]
     if {[worst_offset [group_offsets tree $pins $aim]] <= $balance_tolerance} {
       continue
     }

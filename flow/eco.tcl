@@ -16,12 +16,12 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 # transition to time, though its wires and buffers still have one at sign-off.
 # Where those trees span a long strip, the first pass takes the case analysis
 # off the ports that the level lists, so that the repair sees and mends them.
-if {[info exists free_case_ports] && $eco_from eq "8_route"} {
+if {[info exists free_case_ports] && $eco_from eq "8_stray"} {
   unset_case_analysis [get_ports $free_case_ports]
 }
 
 # CLOCK BALANCE
-if {[info exists balance_rounds] && $eco_from eq "8_route"} {
+if {[info exists balance_rounds] && $eco_from eq "8_stray"} {
   extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
   source [file join $flow_dir clock_eco.tcl]
 }

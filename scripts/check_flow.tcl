@@ -10,7 +10,7 @@ file mkdir $check_dir
 # one before, so a database left from an earlier run is never taken.
 set stage ""
 set previous [file join $build_root $level synth.v]
-foreach candidate {1_floorplan 2_power 3_scan 4_stitch 5_place 6_cts 7_repair 8_route 9_eco} {
+foreach candidate {1_floorplan 2_power 3_scan 4_stitch 5_place 6_cts 7_repair 8_route 8_stray 9_eco} {
   set path [file join $build_root $level $candidate.odb]
   if {![file exists $path]} {
     continue

@@ -67,3 +67,16 @@ set eco_hold_margin 10                        ;# ps, the same margin on extracte
 set routing_adjustment 0.25
 set filler_masters {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R
   FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# CLOCK BALANCE
+# After routing, registers far from their leaf buffer move to a nearer leaf
+# behind the same clock gate (stage 8_stray), and the first routed repair pass
+# sizes the clock cells on extracted wires until each group of sinks meets the
+# mean of the partition's flip-flops at SS and FF. The tree as built reads
+# 16 ps on placement estimates and 48 ps on the routed wires (run r15).
+set balance_stray_distance 20.0               ;# um from a register to its leaf buffer
+set balance_rounds 4
+set balance_tolerance 4.0                     ;# ps at either corner
+set balance_max_slew 60.0                     ;# ps at a sink
+set balance_block_buffer BUFx4_ASAP7_75t_R    ;# unused: the partition has no block below it
+set balance_sample 64                         ;# sinks that stand for a group in the sizing trials
