@@ -11,7 +11,7 @@ platform=$(realpath "$FLOW_HOME")/platforms/asap7
 # one before, so a database left from an earlier run is never taken.
 database=""
 previous=$build/$level/synth.v
-for stage in 1_floorplan 2_power 3_scan 4_stitch 5_place 6_cts 7_repair 8_route 9_eco; do
+for stage in 1_floorplan 2_power 3_scan 4_stitch 5_place 6_cts 7_repair 8_route 8_stray 9_eco; do
   candidate=$build/$level/$stage.odb
   if [ ! -f "$candidate" ]; then
     continue

@@ -37,7 +37,7 @@ pnr_inputs = $(ROOT)/flow/setup.tcl $(ROOT)/flow/wires.tcl $(ROOT)/flow/port_buf
   $(ROOT)/constraints/$(1).func.sdc $(PNR_TECH_LISTS) $(if $(filter ntb_top,$(1)),$(PNR_BLOCK_VIEWS))
 pnr_env = LEVEL=$(1) BUILD_ROOT=$(BUILD) TECH_DIR=$(TECH_DIR) THREADS=$(PNR_THREADS) \
   NETLIST=$(BUILD)/$(1)/synth.v SDC=$(ROOT)/constraints/$(1).func.sdc
-PNR_STAGES := 1_floorplan 2_power 3_scan 4_stitch 5_place 6_cts 7_repair 8_route 9_eco final
+PNR_STAGES := 1_floorplan 2_power 3_scan 4_stitch 5_place 6_cts 7_repair 8_route 8_stray 9_eco final
 .SECONDARY: $(foreach level,$(LEVELS),$(foreach stage,$(PNR_STAGES),$(BUILD)/$(level)/$(stage).odb $(BUILD)/$(level)/$(stage).digest))
 
 # pnr_stage: level, script, result, further environment
@@ -66,14 +66,15 @@ $(eval $(call pnr_rule,5_place,place,,4_stitch.odb))
 $(eval $(call pnr_rule,6_cts,cts,,5_place.odb))
 $(eval $(call pnr_rule,7_repair,repair,,6_cts.odb))
 $(eval $(call pnr_rule,8_route,route,,7_repair.odb))
+$(eval $(call pnr_rule,8_stray,stray,clock_eco.tcl,8_route.odb))
 
 # The routed repair runs in the functional mode, in the shift mode, and in the
-# functional mode again.
-$(BUILD)/%/9_eco.digest: $(BUILD)/%/8_route.odb FORCE_DIGEST
+# functional mode again, from the routed layout with stray registers moved.
+$(BUILD)/%/9_eco.digest: $(BUILD)/%/8_stray.odb FORCE_DIGEST
 	$(call write_digest,$@,$< $(ROOT)/flow/eco.tcl $(ROOT)/flow/clock_eco.tcl $(ROOT)/constraints/$*.scan_shift.sdc $(call pnr_inputs,$*),$(PNR_THREADS))
 
 $(BUILD)/%/9_eco.odb: $(BUILD)/%/9_eco.digest
-	$(call pnr_stage,$*,eco,9_eco_func,ECO_FROM=8_route ECO_TO=9_eco_func)
+	$(call pnr_stage,$*,eco,9_eco_func,ECO_FROM=8_stray ECO_TO=9_eco_func)
 	$(call pnr_stage,$*,eco,9_eco_shift,ECO_FROM=9_eco_func ECO_TO=9_eco_shift SDC=$(ROOT)/constraints/$*.scan_shift.sdc)
 	$(call pnr_stage,$*,eco,9_eco,ECO_FROM=9_eco_shift ECO_TO=9_eco)
 
