@@ -9,7 +9,10 @@ set corners {slow SS fast FF}
 set hold_repair 1
 source [file join [file dirname [info script]] setup.tcl]
 if {![info exists balance_stray_distance]} {
+  # The copy keeps the routed database's time, so it is stamped now: make
+  # would otherwise find it older than its digest and run the stage again.
   file copy -force [file join $build_dir 8_route.odb] [file join $build_dir 8_stray.odb]
+  file mtime [file join $build_dir 8_stray.odb] [clock seconds]
   puts "stray registers: not set for $level, routed database passed on"
   exit
 }
