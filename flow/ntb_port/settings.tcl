@@ -62,6 +62,11 @@ set clock_pair {}
 set setup_margin 0
 set hold_margin 10                            ;# ps, covers the 4 to 6 ps lost in flat timing
 set eco_hold_margin 10                        ;# ps, the same margin on extracted wires
+# The partition's timing view gives the top a minimum period from its worst
+# register path, without the clock reconvergence pessimism removal that the
+# partition's own timing applies. With no setup margin the balanced partition
+# left 0.5 ps, and its view asked for 869.77 ps against the 869.565 ps period.
+set eco_setup_margin 5                        ;# ps
 
 # ROUTING
 set routing_adjustment 0.25
