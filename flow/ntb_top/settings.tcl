@@ -75,8 +75,10 @@ set clock_pair_buffers_max 40
 # After routing, the clock cells are sized on extracted wires until each group
 # of sinks, each partition and the aclk registers meet the mean of the top's
 # flip-flops at SS and FF.
-set balance_rounds 3
-set balance_tolerance 6.0                     ;# ps at either corner
+# With 6 ps and three rounds, the layout on the balanced partition's views
+# ended with the groups' means up to 12 ps apart and 20.3 ps of skew at SS.
+set balance_rounds 4
+set balance_tolerance 4.0                     ;# ps at either corner
 set balance_max_slew 60.0                     ;# ps at a sink
 set balance_block_buffer BUFx4_ASAP7_75t_R
 
