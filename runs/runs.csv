@@ -49,3 +49,6 @@ p18d,2026-12-25,ntb_port,6880e07,detailed route,8,,,,,,,,,trial at 4 threads: tr
 p18e,2026-12-25,ntb_port,6880e07,routed repair,8,,,,23.7,0,10.1,0,0,trial at 4 threads on r15's routed layout: stray registers moved to a nearer leaf behind the same gate and the clock balance (4 rounds; 4 ps); skew 17.5/16.0 against 48.5/30.5; not adopted in release 1.0 (runs/p18e_clock_balance.patch)
 p18f,2026-12-25,ntb_port,6880e07,routed repair,8,,,,,,,,,trial at 4 threads: the p18e change in one pass with groups sampled to 64 sinks; balance 16.6/17.3 in 15 minutes; the routed repair then left tx_crd_valid open and the placement check stopped the stage
 p18g,2026-12-25,ntb_port,6880e07,routed repair,8,,,,0.5,0,10.1,0,0,trial at 8 threads on r15's routed layout: the p18e step in a pass of its own then the balance with groups sampled to 64 sinks; skew 16.3/16.2 against 48.5/30.5; not adopted in release 1.0
+r18a,2026-12-25,ntb_port,a4f02a9,routed repair,8,73456,17764,19578,0.5,0,10.1,0,0,stage 8_stray (205 registers moved) and the clock balance in the first routed repair pass (4 rounds; 4 ps; 64-sink samples); skew 16.3/16.2; slow view asks 869.77 ps minimum period; top on its views: skew 20.3/17.5 (6 ps; 3 rounds) and flat setup +0.6 (run record Partition clock balance in the flow)
+r18,2026-12-25,ntb_port,4b3ea07,routed repair,8,73456,17764,19583,7.2,0,10.1,0,0,as r18a with 5 ps routed-repair setup margin; skew 16.3/16.3; slow view 863.09 ps minimum period; sign-off timing checks pass (--only); final DEF equal to the clean clone's (run record Partition clock balance in the flow)
+r19,2026-12-25,ntb_top,24f0ad9,routed repair,8,16746,7067,122691,13.5,0,12.0,0,0,on r18's views; clock balance 4 ps and 4 rounds; top skew 17.7/13.0; pair -0.1/-2.5; partition insertion 9.2/15.5; flat setup -26.0 on 183 egress outputs (run record Partition clock balance in the flow)
