@@ -18,7 +18,9 @@ record "Clock balance on extracted wires"). Two items stay open: the partition's
 the plan's 20 ps, and the AXI read of R7 during a core reset, which the bench does not check. They
 are listed under Open after sign-off. The release call of 1.0 (release notes) rebuilt both layouts
 from a clean clone and ran the same checks again with the release bars, with the results that the
-release notes give.
+release notes give. Runs r18 (partition) and r19 (top) since close the partition's skew and leave
+flat timing open instead (Open after sign-off); where a row below names r15 or r17, its run has not
+been repeated on r18 and r19 unless it says so.
 
 First review
 ------------
@@ -129,6 +131,8 @@ First review
        modes at SS and FF, setup +6.9 ps and hold +9.7 ps, and the worst ``crd`` or ``tx_crd`` output
        meets setup by 16.9 ps. The top's sign-off meets setup by 35.8 ps and hold by
        12.0 ps at every corner and mode.
+       On run r19 the registers lie within 9.2 ps (SS) and 15.5 ps (FF), and flat timing misses
+       setup at SS by 26.0 ps on 183 egress outputs of the top (Open after sign-off).
    * - R11
      - 32-bit writes tear 64-bit entries
      - Between the two word writes of a LUT entry or window base, posted writes reach memory that the
@@ -245,23 +249,24 @@ Open after sign-off
 -------------------
 
 Sign-off does not judge these items. The first stands in the pending list of the project's own checks
-with its figures and the attempts on it, and every path of the partition meets setup
-and hold at both corners. The second is a gap in the bench.
+with its figures and the attempts on it; every path meets setup and hold in each level's own
+timing. The second is a gap in the bench.
 
 ==========================================  ============================================  =====  ======
 item                                        figure                                        run    finding
 ==========================================  ============================================  =====  ======
-``clk`` skew of the partition               48.5 ps at SS, 30.5 ps at FF, against 20 ps   r15
+flat setup at SS, functional mode           -26.0 ps on 183 egress outputs of the top     r19
 AXI read during a core reset                SLVERR not checked, coverage point unreached         R7
 ==========================================  ============================================  =====  ======
 
-The partition's tree leaves the clock-tree stage at 16 ps on placement estimates, and the routed
-wires spread it to 47.8 ps. Of the attempts on copies of the partition, the clock balance on
-extracted wires reached 21.0 ps at SS and 22.1 ps at FF (run record "Clock balance on extracted
-wires"), and the same balance after moving registers that lay far from their leaf buffer reached
-17.5 ps and 16.0 ps (trial p18e, run record "Partition clock skew: trials p18a to p18g"). Neither
-is adopted in release 1.0, since both whole sign-offs would have to run again. The flat timing,
-partition insertion, clock pair and top skew items of run r16 are closed on r17. The 20 ps bars come from the skew item of the cycle budget (plan, Clocks).
+The partition's clock skew (48.5 ps at SS and 30.5 ps at FF on r15) is closed on r18 at 16.3 ps at
+both corners by the stray-register stage and the clock balance on extracted wires (plan, Partition
+clock structure). The top, built again on r18's views (r19), meets its skew, pair and insertion
+bars, but flat timing now misses on the egress outputs that the top's routed repair loaded with
+hold buffers against its own port reference; flat timing takes a partition register as reference,
+whose clock path shares less with the launch (run record "Partition clock balance in the flow").
+The flat timing, partition insertion, clock pair and top skew items of run r16 were closed on r17.
+The 20 ps bars come from the skew item of the cycle budget (plan, Clocks).
 
 Size
 ----

@@ -603,6 +603,27 @@ Clock trees
 - The partition's views are written on the extracted wires of the routed repair, one corner a
   session, from a copy of the constraints without driving cells.
 
+Partition clock structure
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's clock enters at the north centre and runs through a tree of BUFx12, BUFx8 and BUFx4
+that the tree builder makes to 25 ps on placement estimates, with the clock gates of the egress
+data and the admission hold in it; the SRAMs' clock pins stay on the tree. The routed wires spread
+that tree to 47.8 ps at SS and 30.6 ps at FF (run r15), since the estimates' error grows with the
+depth of the tree and a branch inherits its parent's. Two steps on the routed layout bring it back
+within the 20 ps budget (run r18, run record "Partition clock balance in the flow"):
+
+- Stage ``8_stray``: every register that lies more than 20 um from its leaf buffer moves to the
+  nearest leaf buffer behind the same clock gate that lies within 20 um and drives at most 40 pins,
+  and the changed clock nets are routed again (205 registers on r18).
+- The first routed repair pass sizes every buffer and clock gate of the tree, from the root down,
+  until the late mean of the sinks below it lies within 4 ps of the mean of the partition's
+  flip-flops at SS and FF, in four rounds at most, with no sink over 60 ps of slew.
+
+No skew is used on purpose. The routed repair keeps 5 ps of setup margin, since the partition's
+timing view gives the top a minimum period from its worst register path without the pessimism
+removal of the partition's own timing.
+
 Power plan
 ----------
 
@@ -766,34 +787,33 @@ clock-path slew               checked at every corner where a             requir
 No constraint file sets a clock-path slew limit yet, so the report prints the largest slew on the
 tree and the clock nets that carry it without judging them.
 
-The report was run on the final layouts of runs r15 (partition) and r17 (top, commit 8e2316d). Times
-are late arrivals in ps, apart from the partition insertion, which is midway between early and late.
+The report was run on the final layouts of runs r18 (partition, commit 4b3ea07) and r19 (top,
+commit 24f0ad9). Times are late arrivals in ps, apart from the partition insertion, which is midway
+between early and late.
 
 =============================================  ==========================  ==========================
 figure                                         ``ntb_port``                ``ntb_top``
 =============================================  ==========================  ==========================
 die                                            212.22 x 133.38 um, 1.59:1  875.07 x 194.94 um, 4.49:1
-logic cells, LVT share of them                 88,761, 8.8%                39,706, 10.0%
+logic cells, LVT share of them                 89,033, 8.9%                40,489, 9.6%
 SLVT instances                                 0                           0
-logic cells and macros over the core           70.5%                       72.7%
-cells over the core less macros and halos      67.3%                       11.1%
+logic cells and macros over the core           70.6%                       72.7%
+cells over the core less macros and halos      67.4%                       11.2%
 narrowest SRAM pin channel                     10.76 um                    10.77 um
 channels between partitions                                                7.81 um
-``clk`` skew at SS, FF                         48.5, 30.5                  13.3, 12.9
-``clk`` flip-flop mean at SS, FF               398.5, 210.8                696.1, 373.0
-``aclk`` against ``clk`` at SS, FF                                         0.8, -1.9
-partition insertion offset at SS, FF                                       4.6, 7.3
-largest clock slew at SS                       86.4                        91.1
+``clk`` skew at SS, FF                         16.3, 16.3                  17.7, 13.0
+``clk`` flip-flop mean at SS, FF               399.1, 210.5                693.0, 370.0
+``aclk`` against ``clk`` at SS, FF                                         -0.1, -2.5
+partition insertion offset at SS, FF                                       9.2, 15.5
+largest clock slew at SS                       104.1                       75.8
 =============================================  ==========================  ==========================
 
-The threshold flavours, outline, utilization, channels and pins meet their bars at both levels, and
-so does the top's clock. The partition's skew misses the 20 ps bar, though every path meets setup
-and hold at both corners, alone and flat. Its tree leaves the clock-tree stage at 16 ps on placement
-estimates, and the routed wires spread it to 47.8 ps at SS; three attempts to close it missed (run
-record "Clock balance on extracted wires"). On a copy of the routed layout, moving the registers
-that lay more than 20 um from their leaf buffer to a nearer leaf behind the same gate, and then the
-clock balance on extracted wires, gave 17.5 ps at SS and 16.0 ps at FF (trial p18e, run record
-"Partition clock skew: trials p18a to p18g"); it is not in release 1.0.
+Every bar of the report is met at both levels. The partition's skew, 48.5 ps at SS and 30.5 ps at
+FF on run r15, is closed by the stray-register stage and the clock balance of the routed repair
+(Partition clock structure); the partition's largest clock slew rose from 86.4 ps on r15 to
+104.1 ps at the input of one leaf buffer, against the Liberty limit that sign-off's electrical check
+holds. Flat timing on r19 misses setup at SS on 183 egress outputs of the top (run record
+"Partition clock balance in the flow"), which the report does not judge.
 
 On run r05 the same report found 349 ps of skew in the partition, where one leaf carried 8 SRAM
 clock pins at 898 ps of slew. The SRAM clock pins now stay on the tree (Clock trees).

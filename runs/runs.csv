@@ -52,3 +52,5 @@ p18g,2026-12-25,ntb_port,6880e07,routed repair,8,,,,0.5,0,10.1,0,0,trial at 8 th
 r18a,2026-12-25,ntb_port,a4f02a9,routed repair,8,73456,17764,19578,0.5,0,10.1,0,0,stage 8_stray (205 registers moved) and the clock balance in the first routed repair pass (4 rounds; 4 ps; 64-sink samples); skew 16.3/16.2; slow view asks 869.77 ps minimum period; top on its views: skew 20.3/17.5 (6 ps; 3 rounds) and flat setup +0.6 (run record Partition clock balance in the flow)
 r18,2026-12-25,ntb_port,4b3ea07,routed repair,8,73456,17764,19583,7.2,0,10.1,0,0,as r18a with 5 ps routed-repair setup margin; skew 16.3/16.3; slow view 863.09 ps minimum period; sign-off timing checks pass (--only); final DEF equal to the clean clone's (run record Partition clock balance in the flow)
 r19,2026-12-25,ntb_top,24f0ad9,routed repair,8,16746,7067,122691,13.5,0,12.0,0,0,on r18's views; clock balance 4 ps and 4 rounds; top skew 17.7/13.0; pair -0.1/-2.5; partition insertion 9.2/15.5; flat setup -26.0 on 183 egress outputs (run record Partition clock balance in the flow)
+r19a,2026-12-25,ntb_top,24f0ad9,routed repair,8,16746,7067,,,,,0,,trial on r18's views with r17's clock balance settings (6 ps; 3 rounds); top skew 20.3/17.5; flat setup -22.9 on 10 egress outputs; not adopted
+r19b,2026-12-25,ntb_top,24f0ad9,routed repair,8,16746,7067,,,,,0,,trial as r19a with the stray-register step at the top too (16 registers moved); top skew 21.0/17.2; flat setup -22.7 on 12 egress outputs; not adopted
