@@ -83,16 +83,27 @@ and flat setup of +0.6 ps. The ``aclk`` pair stays within 2.5 ps in every build.
 -3.5 and +9.2 ps of the top's flip-flops at SS (layout report).
 
 Every failing flat path runs from a translator's egress register (``u_xlate*.tx_hdr``,
-``tx_data``) through three hold buffers of about 170 ps at SS to its output port. The top's own
-timing takes the port reference from a translator register (``u_xlate0.lookup_hdr[124]`` in the
-top's sign-off timing), whose clock path the launching registers share down to the translators'
-branch; the routed repair therefore put those hold buffers in, and its setup figure for the paths
-counts about 50 ps of pessimism removal. Flat timing takes a register inside a partition as the
+``tx_data``) through three hold buffers of about 170 ps at SS to its output port. On r19 the first
+routed repair pass put them in, whose hold checks run with the test controls free. The top's own
+functional timing takes the port reference from a translator register (``u_xlate0.lookup_hdr[124]``
+in the top's sign-off timing), whose clock path the launching registers share down to the
+translators' branch, so its setup figure for the paths counts about 50 ps of pessimism removal. Flat timing takes a register inside a partition as the
 reference (``u_port2`` on r19), which shares only the first buffer of the tree with the launch:
 7.6 ps of pessimism removal. In each level's own timing every path meets setup and hold at both
 corners (routed repair of r19: setup +13.5 ps, hold +12.0 ps). The flat miss stands in the pending
-list; the cause lies in the hold repair of the egress outputs against the top's own reference, not
-in the clock balance, whose settings only move which outputs fail.
+list; the cause lies in the hold repair of the egress outputs, not in the clock balance, whose
+settings only move which outputs fail.
+
+A fourth top build (trial r19c, r19's settings) skipped the hold repair in the first routed repair
+pass, in which the top frees its test controls so that their trees' slew is repaired: with them
+free, the pass's hold checks belong to neither mode. The first pass then left 80.6 ps of hold
+misses, which the shift and functional passes repaired (hold +12.8 ps, setup +13.6 ps at the end),
+and flat setup at SS improved to -12.4 ps on 14 outputs. The hold buffers on the worst outputs
+(``u_xlate0.tx_hdr[62]``: an HB3 and an HB2, 170 ps at SS) were then put in by the shift-mode pass,
+whose constraints give every output a hold check against the scan clock's port reference (a
+``cfg_rsp_rdata`` register of the strip in the top's shift-mode sign-off timing). Where that
+reference and the functional one differ in clock path from the translators' registers is the next
+thing to measure; r19c was not adopted.
 
 Times
 -----

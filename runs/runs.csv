@@ -54,3 +54,4 @@ r18,2026-12-25,ntb_port,4b3ea07,routed repair,8,73456,17764,19583,7.2,0,10.1,0,0
 r19,2026-12-25,ntb_top,24f0ad9,routed repair,8,16746,7067,122691,13.5,0,12.0,0,0,on r18's views; clock balance 4 ps and 4 rounds; top skew 17.7/13.0; pair -0.1/-2.5; partition insertion 9.2/15.5; flat setup -26.0 on 183 egress outputs (run record Partition clock balance in the flow)
 r19a,2026-12-25,ntb_top,24f0ad9,routed repair,8,16746,7067,,,,,0,,trial on r18's views with r17's clock balance settings (6 ps; 3 rounds); top skew 20.3/17.5; flat setup -22.9 on 10 egress outputs; not adopted
 r19b,2026-12-25,ntb_top,24f0ad9,routed repair,8,16746,7067,,,,,0,,trial as r19a with the stray-register step at the top too (16 registers moved); top skew 21.0/17.2; flat setup -22.7 on 12 egress outputs; not adopted
+r19c,2026-12-25,ntb_top,b5a7eb5,routed repair,8,16746,7067,,13.6,0,12.8,0,,trial as r19 with no hold repair in the first routed repair pass (test controls free); flat setup -12.4 on 14 egress outputs; the remaining output hold buffers come from the shift-mode pass; not adopted
