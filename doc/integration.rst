@@ -8,7 +8,9 @@ partitions 212.22 x 133.38 um (1.59:1, run r15). The partitions stand in a row a
 These notes give what the chip must provide around the block and what software must keep to. The
 pins themselves are specified in the interface specification. They describe release 1.0 (commit
 6880e07, layouts of runs r15 and r17), which is not signed off under the release bars: the release
-notes say which items are open.
+notes say which items are open. Runs r18 (partition) and r19 (top) since rebuilt the clock trees of
+both levels on the same floorplans; where a figure below names r19, it is from those layouts, and
+the others are those of release 1.0.
 
 The core stands 1.08 um inside the die on every side. Below the partitions a band of 16 rows
 (4.32 um) holds a buffer for each south-edge port, and a north strip of 55 um holds the LUTs, the
@@ -106,13 +108,14 @@ without synchronizers, and the constraints add those 20 ps to their uncertainty 
 28 ps for hold). A generator that cannot hold the pair within 20 ps calls for the block to be timed
 again with its figure.
 
-Inside the block the top's ``clk`` registers are clocked at a mean of 654.1 ps after the ``clk`` pin at
-SS and 350.7 ps at FF, and the ``aclk`` registers at 657.4 ps and 350.4 ps after the ``aclk`` pin,
-midway between early and late (run r17, hand-off views). The partitions' registers lie within 6.4 ps
-of the top's own. The port budgets count from those mean arrivals, so the chip's clock tree must feed
+Inside the block the registers are clocked at a mean of 649.4 ps after the ``clk`` pin at SS and
+347.2 ps at FF, and the ``aclk`` registers at 652.9 ps and 346.8 ps after the ``aclk`` pin, midway
+between early and late (run r19, hand-off views of the release sign-off build; on r17 654.1 and
+350.7 ps for ``clk``). The partitions' registers lie within 9.2 ps (SS) and 15.5 ps (FF) of the top's
+own (r19, layout report). The port budgets count from those mean arrivals, so the chip's clock tree must feed
 each clock pin of the block that much ahead of its partners' registers, or take the difference out
 of the partners' budgets. The hand-off constraints give the arrival of each corner as a number. The
-``aclk`` registers sit 0.8 ps (SS) and -1.9 ps (FF) from the ``clk`` registers' mean.
+``aclk`` registers sit -0.1 ps (SS) and -2.5 ps (FF) from the ``clk`` registers' late mean (r19).
 
 In scan shift mode (``test_mode`` and ``scan_en`` high) the tester drives the 100 MHz scan clock into
 both clock pins, and the whole block shifts on it (see Test).
