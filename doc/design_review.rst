@@ -19,8 +19,10 @@ the plan's 20 ps, and the AXI read of R7 during a core reset, which the bench do
 are listed under Open after sign-off. The release call of 1.0 (release notes) rebuilt both layouts
 from a clean clone and ran the same checks again with the release bars, with the results that the
 release notes give. Runs r18 (partition) and r19 (top) since close the partition's skew and leave
-flat timing open instead (Open after sign-off); where a row below names r15 or r17, its run has not
-been repeated on r18 and r19 unless it says so.
+flat timing open instead (Open after sign-off). Both levels end ``SIGNOFF PASS`` under the release
+bars on r18 and r19 (release sign-off excerpt of r18 and r19), and the own checks there passed 19 of
+20, flat timing failing. Where a row below names r15 or r17, its run has not been repeated on r18
+and r19 unless it says so.
 
 First review
 ------------

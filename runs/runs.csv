@@ -33,9 +33,9 @@ r13,2026-12-24,ntb_port,4143e20,routed repair,8,73456,17764,19918,17,0,10,0,0,sa
 r13,2026-12-24,ntb_top,4143e20,routed repair,8,16746,7067,122203,1,0,14,0,0,scan enable free in the first pass; shift hold +11.9; flat -0.9/+9.6
 r14,2026-12-24,ntb_port,15da37d,routed repair,8,73456,17764,20203,15,0,10,0,0,trial at 4 threads with M5 straps at 2.7 um (runs/r14_trials.rst); early drop 0.19 %; not adopted
 r14,2026-12-24,ntb_top,15da37d,global route,8,16746,7067,121913,-194,-1133,3,0,,trial at 4 threads on the r14 partition with the top's flow unchanged; -1521 ps on extracted wires in the routed repair; not adopted
-r15,2026-12-24,ntb_port,156088f,routed repair,8,73456,17764,19572,7,0,10,0,0,M5 straps every 2.7 um and M6 every 3.6 um; port buffers at the floorplan; sign-off ir 0.45 %/0.46 % (runs/r15_grid.rst); flat setup -11.7 (two scan outputs, pending), flat hold +10.1
+r15,2026-12-24,ntb_port,156088f,routed repair,8,73456,17764,19572,7,0,10,0,0,M5 straps every 2.7 um and M6 every 3.6 um; port buffers at the floorplan; sign-off ir 0.45 %/0.46 % (runs/r15_grid.rst); flat setup -11.7 (two scan outputs; pending); flat hold +10.1
 r15,2026-12-24,ntb_top,a0a5c4b,routed repair,8,16746,7067,122500,1,0,15,0,0,band of 2660 port buffers; M5 2.7 um and M6 3.6 um; M8/M9 mesh 2.0 um a pair every 6.4 um; early drop 0.29 %/0.33 %
-r16,2026-12-25,ntb_top,7ec8e70,routed repair,8,16746,7067,122560,4.6,0,12,0,0,fixed buffers for the 164 north-edge ports that meet a partition pin; first routed-repair pass frees test_mode too (run record "Port buffers on the north edge and the test trees"); flat setup -23.4 (581 egress outputs, pending)
+r16,2026-12-25,ntb_top,7ec8e70,routed repair,8,16746,7067,122560,4.6,0,12,0,0,"fixed buffers for the 164 north-edge ports that meet a partition pin; first routed-repair pass frees test_mode too (run record ""Port buffers on the north edge and the test trees""); flat setup -23.4 (581 egress outputs; pending)"
 r16e,2026-12-25,ntb_top,7ec8e70,routed repair,8,16746,7067,122341,-9.0,-9.2,15,0,0,trial: one BUFx4 before each partition clock pin after the tree; flat setup -11.2 ps on 5 endpoints; not adopted
 r17a,2026-12-25,ntb_top,8e2316d,routed repair,8,16746,7067,,0.4,0,15.5,0,0,trial: the flow of 8e2316d with BUFx2 output port buffers and no setup margin; top skew 19.3/12.8; flat setup -18.3 on 5 partition scan outputs
 r17b,2026-12-25,ntb_top,8e2316d,routed repair,8,16746,7067,122561,19.8,0,13.7,0,0,trial: as r17a with a 20 ps routed-repair setup margin; flat setup -0.5 on 2 tx_crd_active outputs
@@ -50,8 +50,8 @@ p18e,2026-12-25,ntb_port,6880e07,routed repair,8,,,,23.7,0,10.1,0,0,trial at 4 t
 p18f,2026-12-25,ntb_port,6880e07,routed repair,8,,,,,,,,,trial at 4 threads: the p18e change in one pass with groups sampled to 64 sinks; balance 16.6/17.3 in 15 minutes; the routed repair then left tx_crd_valid open and the placement check stopped the stage
 p18g,2026-12-25,ntb_port,6880e07,routed repair,8,,,,0.5,0,10.1,0,0,trial at 8 threads on r15's routed layout: the p18e step in a pass of its own then the balance with groups sampled to 64 sinks; skew 16.3/16.2 against 48.5/30.5; not adopted in release 1.0
 r18a,2026-12-25,ntb_port,a4f02a9,routed repair,8,73456,17764,19578,0.5,0,10.1,0,0,stage 8_stray (205 registers moved) and the clock balance in the first routed repair pass (4 rounds; 4 ps; 64-sink samples); skew 16.3/16.2; slow view asks 869.77 ps minimum period; top on its views: skew 20.3/17.5 (6 ps; 3 rounds) and flat setup +0.6 (run record Partition clock balance in the flow)
-r18,2026-12-25,ntb_port,4b3ea07,routed repair,8,73456,17764,19583,7.2,0,10.1,0,0,as r18a with 5 ps routed-repair setup margin; skew 16.3/16.3; slow view 863.09 ps minimum period; sign-off timing checks pass (--only); final DEF equal to the clean clone's (run record Partition clock balance in the flow)
-r19,2026-12-25,ntb_top,24f0ad9,routed repair,8,16746,7067,122691,13.5,0,12.0,0,0,on r18's views; clock balance 4 ps and 4 rounds; top skew 17.7/13.0; pair -0.1/-2.5; partition insertion 9.2/15.5; flat setup -26.0 on 183 egress outputs (run record Partition clock balance in the flow)
+r18,2026-12-25,ntb_port,4b3ea07,routed repair,8,73456,17764,19583,7.2,0,10.1,0,0,as r18a with 5 ps routed-repair setup margin; skew 16.3/16.3; slow view 863.09 ps minimum period; whole sign-off with --release SIGNOFF PASS on a clean clone (setup +16.6; hold +5.5; runs/release_signoff_r19.txt); final DEF equal to the clean clone's (run record Partition clock balance in the flow)
+r19,2026-12-25,ntb_top,24f0ad9,routed repair,8,16746,7067,122691,13.5,0,12.0,0,0,on r18's views; clock balance 4 ps and 4 rounds; top skew 17.7/13.0; pair -0.1/-2.5; partition insertion 9.2/15.5; flat setup -26.0 on 183 egress outputs; whole sign-off with --release SIGNOFF PASS on a clean clone (setup +22.3; hold +11.8; runs/release_signoff_r19.txt) (run record Partition clock balance in the flow)
 r19a,2026-12-25,ntb_top,24f0ad9,routed repair,8,16746,7067,,,,,0,,trial on r18's views with r17's clock balance settings (6 ps; 3 rounds); top skew 20.3/17.5; flat setup -22.9 on 10 egress outputs; not adopted
 r19b,2026-12-25,ntb_top,24f0ad9,routed repair,8,16746,7067,,,,,0,,trial as r19a with the stray-register step at the top too (16 registers moved); top skew 21.0/17.2; flat setup -22.7 on 12 egress outputs; not adopted
 r19c,2026-12-25,ntb_top,b5a7eb5,routed repair,8,16746,7067,,13.6,0,12.8,0,,trial as r19 with no hold repair in the first routed repair pass (test controls free); flat setup -12.4 on 14 egress outputs; the remaining output hold buffers come from the shift-mode pass; not adopted

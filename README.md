@@ -20,37 +20,36 @@ Status
 ------
 
 **Release 1.0 is commit 6880e07** (release notes in `doc/release_1.0.rst`), with the layouts of runs
-r15 (partition) and r17 (top). Its release sign-off, `make signoff RELEASE=1` on a clean clone of
-6880e07 with an empty build folder, rebuilt both final DEFs byte for byte and **did not pass the
-release bars** (`runs/release_1.0_signoff.txt`):
+r15 (partition) and r17 (top); its release sign-off did not pass the release bars
+(`runs/release_1.0_signoff.txt`), on the partition's clock skew and a missing recorded figure.
 
-- partition: `SIGNOFF FAIL` on `record` alone, 28 checks passed. The recorded figures lacked one
-  bench figure that a bench change had added; a bench-only run with `--record` has added it since
-  (commit 8a02044).
-- top: `SIGNOFF FAIL` on `levels` alone, 29 checks passed: `levels` needs the partition's run of the
-  same call to pass.
-- own checks: 19 of 20 passed; the layout report failed on the partition's clock skew (below),
-  which the release bars do not let the pending list cover.
+Since then the flow closes the partition's clock skew: a stage after routing moves registers that
+lie far from their leaf buffer, and the first routed repair pass balances the partition's tree on
+extracted wires (run r18; run record "Partition clock balance in the flow"). The top was built
+again on the new partition's views (run r19). The figures below are from r18 and r19 (commits
+4b3ea07 and 24f0ad9; the partition's inputs are the same at both) unless a row names another run.
 
-Without the release bars, both levels ended `SIGNOFF PASS` in their last whole sign-off: the
-partition on r15 (`runs/signoff_ntb_port.txt`) and the top on r17 (`runs/signoff_ntb_top.txt`),
-whose `levels` check read the partition's passing run. The figures below are from r15 and r17 (built from commit 8e2316d) and from the release build of
-them (commit 6880e07), which gave the same values.
+**Both levels end `SIGNOFF PASS` under the release bars on r18 and r19** (`signoff run --release`,
+where no item may be open): the partition with 29 checks passed and the top with 30, its `levels` and
+`record` checks among them (release sign-off excerpt `runs/release_signoff_r19.txt`). The sign-off
+ran on a clean clone with an empty build folder, as the steps of `make signoff RELEASE=1`: the
+partition at commit 4b3ea07, the top and the own checks at b5a7eb5 (the excerpt says how), and
+its final DEFs equal those of the project's own build byte for byte. Of the own checks, run with an
+empty pending list, 19 of 20 passed; flat timing failed (below), so the release bars are not met
+and no new release is declared.
 
 - Closed: the specification and its review table, the RTL (frozen), the reference model and a
   self-checking bench whose eleven runs pass, both levels routed with no router violation and proved
-  equal to the RTL, scan shift through every chain, the four-state reset simulation, flat timing
-  across both levels in both modes at SS and FF, the top's clock tree (skew, the `aclk` pair and the
-  partitions' insertion within 20 ps at SS and FF), the hand-off views (`make handoff`) and the Vt-mix
-  reports of the release build.
-- Open: the partition's clock skew, 48.5 ps at SS and 30.5 ps at FF against the plan's 20 ps (r15),
-  the one item in `signoff/pending` (a row for SS and one for FF); every path of the partition meets
-  setup and hold, and the sign-off's own clock checks pass. Trial p18e, on a copy of r15's routed
-  layout, reached 17.5 and 16.0 ps by moving registers far from their leaf buffer to a nearer leaf
-  behind the same gate and balancing the tree on extracted wires (run record "Partition clock skew:
-  trials p18a to p18g", with the change as `runs/p18e_clock_balance.patch`). It changes both levels'
-  layouts and was not adopted in 1.0; both whole sign-offs must run again on it.
-- Open: the release sign-off itself, to be run again once the skew is closed.
+  equal to the RTL, scan shift through every chain, the four-state reset simulation, the clock
+  structure of both levels (partition skew 16.3 ps at SS and FF, top skew 17.7 and 13.0 ps, the
+  `aclk` pair and the partitions' insertion within 20 ps), the hand-off views (`make handoff`) and
+  the Vt-mix reports.
+- Open: flat timing across both levels misses setup at SS by 26.0 ps on 183 egress outputs of the
+  top (r19), the one item in `signoff/pending`. Each such output is launched by a translator
+  register through about 170 ps of hold buffers from the top's routed repair, and flat timing takes
+  a register inside a partition as the port reference, whose clock path shares little with the
+  launch. Every path meets setup and hold in each level's own timing. On r17 the check passed
+  (+6.9 ps); three other top builds on r18's views missed it too (best -12.4 ps on 14 outputs).
 - Five mutants of the partition's draw and two of the top's survive the sign-off mutant check; the
   egress unit bench catches one of them (99), and the test plan gives for each survivor the argument
   why no pin of the top sees it.
@@ -63,27 +62,27 @@ typical-only views, so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.15 GHz (869.565 ps) at SS 0.63 V 100 C, 26 ps setup and 8 ps hold uncertainty | sign-off slack: partition +12.4 / +6.8 ps, top +35.8 / +12.0 ps at every corner and mode | r15, r17, release-1.0 |
-| flat timing, both levels | as above | setup +6.9 ps (SS), hold +9.7 ps (FF), both modes pass | r17, release-1.0, `make flat-timing` |
-| sign-off | SIGNOFF PASS | partition 27 checks; top 29 checks | r15, r17 |
-| release sign-off | SIGNOFF PASS with the release bars, every own check passing | not met: partition `record` (fixed since), top `levels` (follows from the partition), own layout report on the partition's skew | release-1.0 |
+| core clock | 1.15 GHz (869.565 ps) at SS 0.63 V 100 C, 26 ps setup and 8 ps hold uncertainty | sign-off slack: partition +16.6 / +5.5 ps, top +22.3 / +11.8 ps at every corner and mode | release sign-off of r18, r19 |
+| flat timing, both levels | as above | setup -26.0 ps at SS on 183 egress outputs (open), hold +10.1 ps (FF); shift mode passes | r19, `make flat-timing` |
+| sign-off | SIGNOFF PASS | partition SIGNOFF PASS with the release bars (29 checks); top SIGNOFF PASS with the release bars (30 checks) | release sign-off of r18, r19 |
+| release sign-off | SIGNOFF PASS with the release bars, every own check passing | not met: own checks 19 of 20, flat timing fails (above); both levels SIGNOFF PASS | release sign-off of r18, r19 (`runs/release_signoff_r19.txt`) |
 | throughput | 2,332 Gb/s per block (goal) | 2,342.8 Gb/s egress, 2,342.7 Gb/s ingress (bench workload) | bench |
 | single-queue rate | one TLP every 3 cycles | 3.00 cycles per TLP (bench uneven) | bench |
 | grant to egress | at most 7 cycles | 5 cycles for all 976 TLPs measured | `make latency-check` |
-| coverage | 90 % of lines and branches | 99.6 % of lines, 99.0 % of branches (top, r17) | sign-off |
-| mutants | 85 % of 30, 70 % of 20 in control | top 96.7 %, 95 %; partition 90 %, 90 % | release-1.0 (the same on r17 for the top) |
-| reset | no control output unknown after reset | none on the RTL or the final netlists | `make reset-sim` |
-| scan | every chain shifts | 8 partition chains, 36 top chains | `make scan-shift` |
+| coverage | 90 % of lines and branches | partition 99.6 % of lines, 98.9 % of branches; top 99.6 %, 99.0 % | release sign-off |
+| mutants | 85 % of 30, 70 % of 20 in control | partition 90 %, 90 %; top 96.7 %, 95 % | release sign-off |
+| reset | no control output unknown after reset | none on the RTL or the final netlists | `make reset-sim`, release sign-off's own checks |
+| scan | every chain shifts | 8 partition chains, 36 top chains | `make scan-shift`, release sign-off's own checks |
 | cells | at most 126,000 per partition and 56,000 at the top (locked ceiling); planned 63,000 and 28,000, corrected to about 73,500 and 16,700 at DOMAINS 8 | 73,456 per partition, 16,746 top (synthesized) | run record "RTL freeze", sign-off `size` |
 | SRAMs | 80 | 18 per partition, 8 at the top | layout |
-| Vt | RVT and LVT only | no SLVT instance; LVT 8.8 % of the partition's logic cells, 10.0 % of the top's | release-1.0, `runs/vt_mix_*.txt` |
-| outline | partition 1.6:1, top about 4.5:1, channels at most 8 um; die at most 28,310 and 170,600 um2 | 212.22 x 133.38 um, 875.07 x 194.94 um (28,306 and 170,586 um2), 7.81 um | r15, r17 |
-| utilization | 66 % start in partitions | 70.5 % of the partition's core after the routed repair | r15, layout report |
-| layers, router DRC | M1-M6 partition, M1-M7 top, M8/M9 power; no router violation | as specified; 0 violations at both levels | CI, r15, r17 |
-| clock skew | 20 ps | top 13.3 ps (SS), 12.9 ps (FF); partition 48.5 ps, 30.5 ps (open) | r17, r15, release-1.0 |
-| `aclk` pair, partition insertion | 20 ps | 0.8 / -1.9 ps; 4.6 / 7.3 ps | r17 |
-| IR drop | 0.5 % partition, 2.5 % top | partition 0.45 % and 0.46 % (r15); top 2.20 % and 2.08 % with the partitions' power (r17) | sign-off |
-| DRC, LVS, equivalence | clean, equal to the RTL | pass at both levels | sign-off |
+| Vt | RVT and LVT only | no SLVT instance; LVT 8.9 % of the partition's logic cells, 9.6 % of the top's | r18, r19, `runs/vt_mix_*.txt` |
+| outline | partition 1.6:1, top about 4.5:1, channels at most 8 um; die at most 28,310 and 170,600 um2 | 212.22 x 133.38 um, 875.07 x 194.94 um (28,306 and 170,586 um2), 7.81 um | r18, r19 |
+| utilization | 66 % start in partitions | 70.6 % of the partition's core after the routed repair | r18, layout report |
+| layers, router DRC | M1-M6 partition, M1-M7 top, M8/M9 power; no router violation | as specified; 0 violations at both levels | CI, r18, r19 |
+| clock skew | 20 ps | partition 16.3 ps (SS), 16.3 ps (FF); top 17.7 ps, 13.0 ps | r18, r19, layout report |
+| `aclk` pair, partition insertion | 20 ps | -0.1 / -2.5 ps; 9.2 / 15.5 ps | r19 |
+| IR drop | 0.5 % partition, 2.5 % top | partition 0.46 %; top 2.20 % with the partitions' power | release sign-off |
+| DRC, LVS, equivalence | clean, equal to the RTL | pass at both levels | release sign-off |
 
 Deliverables
 ------------
@@ -91,11 +90,11 @@ Deliverables
 | deliverable | source | where `make` puts it |
 |---|---|---|
 | technology set-up and its cell list | `tech/setup.tcl`, `tech/cells.txt` (the script's output, committed) | `make tech`: `build/tech/` |
-| databases and GDS (signed off without the release bars, see Status) | the flow in `flow/` | `make final`: `build/ntb_port/final.{odb,def,v,gds}`, `build/ntb_top/final.*` |
+| databases and GDS (see Status for what is signed off) | the flow in `flow/` | `make final`: `build/ntb_port/final.{odb,def,v,gds}`, `build/ntb_top/final.*` |
 | hand-off views: GDS, LEF, Liberty and SPEF at slow, typical and fast, netlist, one stand-alone SDC a mode and corner | `flow/handoff.tcl`, `scripts/handoff_*` | `make handoff`: `build/handoff/LEVEL/` with a README and a manifest |
 | Vt-mix report of each level | `scripts/vt_mix_report.tcl` | `make vt-mix RUN=...`: `build/vt-mix/`, committed as `runs/vt_mix_*.txt` |
 | sign-off | `signoff/` | `make signoff`: `build/signoff/LEVEL/`, excerpts in `runs/signoff_*.txt` |
-| release notes and release sign-off | `doc/release_1.0.rst` | `make signoff RELEASE=1`: as above, excerpt in `runs/release_1.0_signoff.txt` |
+| release notes and release sign-off | `doc/release_1.0.rst` | `make signoff RELEASE=1`: as above, excerpts in `runs/release_1.0_signoff.txt` (release 1.0) and `runs/release_signoff_r19.txt` (r18 and r19) |
 
 Building
 --------
@@ -134,8 +133,11 @@ passed 28 of 28 steps in 43 minutes, against the 30 that CI aims at, and its bui
 DEFs of r15 and r17 byte for byte. The function sign-off (6 jobs) sets that time, and within it the
 sign-off's own mutant check of the top (drawing the mutants, building the mutated model and running
 it, about 12, 15 and 12 minutes on the landing check of a970867); the flow and the checks on the
-final layouts were done after about 36 minutes. CI time stays open: the project found no way to
-shorten that check other than leaving it out of the landing check.
+final layouts were done after about 36 minutes. The partition's clock balance, added since,
+lengthens the layout lane by about 15 minutes at 8 threads, so that the flow and the checks after it
+now set the time; the landing check has not been timed with it on a clean clone. CI time stays
+open: the project found no way to shorten those steps other than leaving them out of the landing
+check.
 
 Sign-off is the machine's `signoff` command, configured in `signoff/ntb_port.toml` and
 `signoff/ntb_top.toml` with the specification's locked limits. Only `SIGNOFF PASS` is signed off.
