@@ -576,17 +576,21 @@ extracted wires, at SS and FF together (run r17):
   371.2 ps at SS and 186.4 to 203.5 ps at FF for 0 to 80 ps).
 - The aim at each corner is the mean of the top's ``clk`` flip-flops. Every buffer and clock gate of
   the top's tree is sized, from the root down, until the late mean of the sinks below it lies within
-  6 ps of the aim at both corners.
+  4 ps of the aim at both corners (6 ps until run r19).
 - A buffer goes before each partition's pin, and it and the cells that feed only it are sized until
   the pin's arrival plus the table meets the aim.
 - The ``aclk`` delay cells are resized until the ``aclk`` registers meet the aim.
 - Any buffer, or clock gate, of either threshold may be chosen, which gives steps of 1 to 5 ps near
   the chosen cell. A cell's step at SS is about twice its step at FF, close to the ratio of the
   tree's own delay, so one setting serves both corners. No sink may see over 60 ps of slew.
-- The changed cells are placed and routed again, and the wires extracted, in three rounds at most.
+- The changed cells are placed and routed again, and the wires extracted, in four rounds at most
+  (three until run r19).
 
 On r17 the top's skew is 13.3 ps at SS and 12.9 ps at FF, ``aclk`` is 0.8 and -1.9 ps from the
-``clk`` mean, and the partitions' registers lie within 4.6 and 7.3 ps of the top's. Flat timing puts
+``clk`` mean, and the partitions' registers lie within 4.6 and 7.3 ps of the top's. On run r19, built
+on the balanced partition's views with the balance at 4 ps and four rounds (6 ps and three rounds
+left 20.3 ps at SS there), the top's skew is 17.7 ps at SS and 13.0 ps at FF, ``aclk`` is -0.1 and
+-2.5 ps from the ``clk`` mean, and the partitions' registers lie within 9.2 and 15.5 ps of the top's. Flat timing puts
 the partitions' registers at 647.7 to 649.5 ps and the top's at 654.1 ps at SS (run record "Clock
 balance on extracted wires").
 
