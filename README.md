@@ -135,7 +135,8 @@ sign-off's own mutant check of the top (drawing the mutants, building the mutate
 it, about 12, 15 and 12 minutes on the landing check of a970867); the flow and the checks on the
 final layouts were done after about 36 minutes. The partition's clock balance, added since,
 lengthens the layout lane by about 15 minutes at 8 threads, so that the flow and the checks after it
-now set the time; the landing check has not been timed with it on a clean clone. CI time stays
+now set the time: on a clean clone of commit 4da03b8, with an empty HOME and 8 threads, the landing
+check passed 28 of 28 steps in 50 minutes (flow 39 minutes, function sign-off 43). CI time stays
 open: the project found no way to shorten those steps other than leaving them out of the landing
 check.
 
