@@ -26,6 +26,116 @@ if {[info exists balance_rounds] && $eco_from eq "8_stray"} {
   source [file join $flow_dir clock_eco.tcl]
 }
 
+# PORT HOLD BUFFERS
+# The hold repairs before routing pad the paths to the output ports against
+# the tree as the clock-tree stage left it, and the clock balance above then
+# moves the registers' arrivals by tens of ps. Such a hold buffer costs setup
+# at SS about three times its delay at FF. Where a level sets
+# port_hold_recovery, the first pass takes out, after the balance, every hold
+# buffer that serves one output port alone, routes the change, and leaves the
+# routed repair below to put back what hold needs on the balanced tree.
+proc single_input {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  if {[llength $inputs] != 1} {
+    return ""
+  }
+  return [lindex $inputs 0]
+}
+
+proc port_hold_buffers {} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set net [$bterm getNet]
+    # Back from the port through cells of one input, each driving one load.
+    while {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] == 2} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq ""} {
+        break
+      }
+      set inst [$driver getInst]
+      set input [single_input $inst]
+      if {$input eq ""} {
+        break
+      }
+      if {[string match HB* [[$inst getMaster] getName]] && [llength [$net getBTerms]] == 0} {
+        lappend found $inst
+      }
+      set net [$input getNet]
+    }
+  }
+  return $found
+}
+
+proc remove_port_hold_buffers {} {
+  global filler_masters build_dir platform_dir eco_to
+  set found [port_hold_buffers]
+  puts "port hold buffers: [llength $found] serve one output port alone"
+  if {![llength $found]} {
+    return
+  }
+  remove_fillers
+  global_route -start_incremental
+  foreach inst $found {
+    set input [single_input $inst]
+    set in_net [$input getNet]
+    set out_net ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set out_net [$iterm getNet]
+      }
+    }
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lappend loads $iterm
+      }
+    }
+    foreach net [list $in_net $out_net] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    # A port buffer is dont_touch; it is freed for the move alone.
+    set kept {}
+    foreach iterm $loads {
+      set load [$iterm getInst]
+      if {[$load isDoNotTouch]} {
+        $load setDoNotTouch 0
+        lappend kept $load
+      }
+      $iterm disconnect
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    foreach iterm $loads {
+      $iterm connect $in_net
+    }
+    foreach load $kept {
+      $load setDoNotTouch 1
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc [file join $build_dir $eco_to.port_hold.drc.rpt]
+  filler_placement $filler_masters
+  puts "port hold buffers: [llength $found] taken out and their nets routed again"
+}
+if {[info exists port_hold_recovery] && $port_hold_recovery && $eco_from eq "8_stray"} {
+  remove_port_hold_buffers
+}
+
 # PORT BUFFERS
 source [file join $flow_dir port_buffers.tcl]
 
@@ -39,7 +149,12 @@ set extract_args [list -ext_model_file [file join $platform_dir rcx_patterns.rul
 if {![info exists eco_setup_margin]} {
   set eco_setup_margin $setup_margin
 }
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -extract_args $extract_args -more_rounds -all_gains
+set hold_args {}
+if {[llength $hold_repair_args]} {
+  set hold_args [list -hold_args $hold_repair_args]
+}
+repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -extract_args $extract_args \
+  {*}$hold_args -more_rounds -all_gains
 check_placement
 drt::check_drc -output_file [file join $build_dir $eco_to.drc.rpt]
 

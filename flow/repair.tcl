@@ -14,7 +14,7 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 # TIMING REPAIR
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 detailed_placement
 check_placement
 

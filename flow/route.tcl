@@ -13,7 +13,7 @@ set_global_routing_layer_adjustment $routing_layers $routing_adjustment
 global_route -congestion_report_file [file join $build_dir 8_route.congestion.rpt]
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_args
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -54,6 +54,12 @@ dict for {corner tag} $corners {
   }
 }
 
+# HOLD REPAIR
+# Options of every hold repair; a level's settings may give more.
+if {![info exists hold_repair_args]} {
+  set hold_repair_args {}
+}
+
 # CELL CHOICE
 set barred {}
 foreach cell [read_list [file join $::env(TECH_DIR) dont_use.txt]] {
