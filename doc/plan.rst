@@ -594,6 +594,26 @@ left 20.3 ps at SS there), the top's skew is 17.7 ps at SS and 13.0 ps at FF, ``
 the partitions' registers at 647.7 to 649.5 ps and the top's at 654.1 ps at SS (run record "Clock
 balance on extracted wires").
 
+Hold repair at the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+The egress outputs leave the translators' registers through an inverter and are held against the
+ports' budget of 0 ps after the mean register arrival. Before the routed clock balance, the top's
+registers are clocked up to about 80 ps apart at FF, and the hold repairs of the repair and routing
+stages pad these paths against that tree. Each HB cell that they use costs about three times its
+FF delay at SS, so that padding which the balanced tree no longer needs comes back as a setup miss
+at SS in flat timing (183 egress outputs, 26.0 ps, on run r19). Two settings of the top keep the
+padding to what the balanced tree needs (run r20, run record "Hold buffers at the top's ports"):
+
+- Every hold repair of the top brings the ends that miss the 10 ps margin to it and pads no end
+  beyond it (``-hold_missed_only``).
+- Once the first routed repair pass has balanced the clock, it takes out every hold buffer that
+  serves one output port alone (1,896 on r20), routes the change, and the routed repair puts back
+  what the balanced tree needs on extracted wires (111, and 358 in the shift-mode pass).
+
+The partition keeps its repairs as they were: its outputs are timed by the top, and its own hold
+buffers sit on register paths inside it.
+
 Clock trees
 -----------
 
