@@ -97,9 +97,9 @@ First review
      - An access that meets a core reset gets SLVERR, and AWREADY and ARREADY stay low while the core is
        in reset.
      - ``config`` (core reset in each cycle of a LUT write, an access in the first cycle after each
-       reset) and ``resets`` pass. Open: the bench never resets the core while an AXI read waits for
-       its answer, so SLVERR on a read is not checked, and that coverage point is unreached
-       (verification notes, Code coverage).
+       reset, core reset in each cycle of a read's wait, which must answer SLVERR) and ``resets``
+       pass in the bench and coverage checks run alone on the frozen RTL; the read case fails on a
+       copy with the read answered OKAY in a core reset (verification notes, Runs).
    * - R8
      - clock-gated groups miss the synchronous reset
      - The window registers' gate opens only on a write, so a core reset leaves window 5 enabled, and

@@ -80,7 +80,8 @@ config         Every register kind, reset values, read-only writes, partial     
                a requester entry made invalid again, partial and unmapped
                writes at each offset behind a read, LUT and window updates
                racing lookups, core reset in each cycle of a LUT write, an
-               access in the first cycle after each reset.
+               access in the first cycle after each reset, core reset in each
+               cycle of a read's wait (below).
 backpressure   Random ``tx_ready`` drops on every port. Prints the most beats   R12, header entry
                after a drop and the restart time after a long stall. Three      allocation, class
                times, every queue of every port filled past its quota behind    round robin
@@ -107,6 +108,22 @@ domains        Port 0 only, every domain and queue. TLPs queued behind one      
                completion of the held bucket behind one of another bucket, the  header pass-through
                low window of every domain, No Snoop set.
 =============  ===============================================================  ======================
+
+The config run also resets the core while an AXI read of ``CONTAIN_TIMEOUT`` waits for its answer,
+with the reset at its minimum length of 16 cycles and falling in each cycle from the edge that takes
+the address to past the answer, over the four ports in turn. The read must come back with SLVERR and
+zero data. OKAY is accepted only within 8 cycles of the fall, as the interface specification allows,
+and then only with the value written before the reset. A second read of the same register is offered
+from the tenth cycle of the reset and must not be taken before ``rst_n`` rises, while
+``s_axi_arready`` and ``s_axi_awready`` stay low. Once the core is up again a plain read must return
+OKAY and the reset value 4096, and the run fails when no read of the sweep got SLVERR. With seed 1 the
+reads whose reset fell 0 to 8 cycles after the address handshake got SLVERR 6 or 7 cycles after the
+fall (9 of 19), and the later ones were answered OKAY before the reset acted. With the read response
+forced to OKAY in a core reset (``tests/cases/axi_read_okay_in_core_reset.patch``, put in by hand on a
+copy of the RTL) the run fails in both simulators with ``read of 1004 answered OKAY at a core reset
+with 00000000, expected 000005dc`` (cycle 18,838 in Verilator); with ``s_axi_arready`` left open in a
+core reset, the bench's reset watch fails first (``AXI address channel ready while the core is in
+reset``). The case adds 1,718 cycles to the run.
 
 The pipeline cases come from the counterexamples and rules of the pipeline model (see Model
 checking). The bench cannot place a grant in a given cycle from the pins, so it sweeps the arrival
@@ -339,7 +356,7 @@ arms of ``order_ok`` in ``ntb_queue`` that return from the function. Two ``DOMAI
 unreached on purpose, since admission enqueues only domains below ``DOMAINS`` (``ntb_queue.sv:85``)
 and a grant names only such domains (``ntb_tx.sv:231``).
 
-The eight points left can all be reached, but each needs a case that the bench does not have:
+The seven points left can all be reached, but each needs a case that the bench does not have:
 
 ==========================================  ========================================================
 place                                       case that would reach it
@@ -353,10 +370,13 @@ place                                       case that would reach it
 ``ntb_admit.sv:403, 409``                   A quota below its queue's use: lower the header and data
                                             quotas of a domain held without egress credits below
                                             what its queued TLPs take, then give the credits.
-``ntb_axi_slave.sv:114``                    A core reset while an AXI read of a port register or a
-                                            LUT waits for its answer, which must be SLVERR. The
-                                            bench resets the core during writes only.
 ==========================================  ========================================================
+
+An eighth point, ``ntb_axi_slave.sv:114`` (a core reset while an AXI read waits for its answer),
+is reached by the read case of the config run. The bench and coverage checks of the top, run alone
+with ``--only bench,coverage`` on the frozen RTL with that case, passed 15 of 15 items and gave 99.7%
+of lines (1,336 of 1,340) and 99.1% of branches (573 of 578). The landing check runs the mutant check
+with it; the release sign-off of release 1.1 ran before the case was added.
 
 Unit benches
 ------------

@@ -1979,6 +1979,7 @@ module ntb_tb;
     bit done;
     bit read_done;
     int latency;
+    int refused;
     longint start;
     logic [63:0] entry;
 
@@ -2176,6 +2177,25 @@ module ntb_tb;
     end
     model.addr_lut_known[200] = 0;
 
+    // core reset in each cycle of a port register read
+    set_timeout(2, 1500);
+    start = cycle;
+    cfg_expect(port_reg(2, 1), 32'd1500);
+    latency = int'(cycle - start);
+    note($sformatf("a port register read takes about %0d cycles", latency));
+    refused = 0;
+    for (int k = 0; k <= latency; k++) begin
+      set_timeout(k % PORTS, 1500 + k);
+      read_across_core_reset(port_reg(k % PORTS, 1), k, 32'(1500 + k), 32'd4096, read_response);
+      if (read_response == 2'b10)
+        refused++;
+      wait_core_up();
+      cfg_expect(port_reg(k % PORTS, 1), 32'd4096);
+    end
+    note($sformatf("%0d of %0d reads cut by a core reset answered SLVERR", refused, latency + 1));
+    if (refused == 0)
+      fail("no read cut by a core reset was answered SLVERR");
+
     // an access in the first cycle after each reset
     drive_phase();
     rst_n = 1'b0;
@@ -2213,6 +2233,144 @@ module ntb_tb;
     else
       fail($sformatf("access to %h after a core reset answered %0d", address, response));
     note($sformatf("write in the first cycle after a core reset answered %s", response == 2'b00 ? "OKAY" : "SLVERR"));
+  endtask
+
+  // The core reset falls `offset` cycles after the edge that takes the read's address and lasts the
+  // minimum 16 cycles. OKAY is accepted only within 8 cycles of the fall, where the core may not yet be
+  // in reset, and then with the value held before it. A second read of the address is offered once the
+  // address channel must be closed, and must wait for the reset to end.
+  task automatic read_across_core_reset(input logic [15:0] address, input int offset, input logic [31:0] held,
+                                        input logic [31:0] reset_value, output logic [1:0] response);
+    longint fall;
+    longint rise;
+    longint answered_at;
+    longint second_taken;
+    logic [31:0] data;
+    logic [31:0] second_data;
+    logic [1:0] second_response;
+    bit answered;
+    bit second_offered;
+    bit second_answered;
+    bit closed;
+    int guard;
+    response = 2'b11;
+    data = '0;
+    second_data = '0;
+    second_response = 2'b11;
+    fall = -1;
+    rise = -1;
+    answered_at = -1;
+    second_taken = -1;
+    answered = 0;
+    second_offered = 0;
+    second_answered = 0;
+
+    // address handshake
+    drive_phase();
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = address;
+    s_axi_arprot = 3'b000;
+    axi_read_open = 1;
+    guard = 0;
+    do begin
+      sample_phase();
+      guard++;
+    end while (s_axi_arready !== 1'b1 && guard <= AXI_TIMEOUT);
+    drive_phase();
+    s_axi_arvalid = 1'b0;
+    if (guard > AXI_TIMEOUT) begin
+      fail($sformatf("read of %h not accepted", address));
+      axi_read_open = 0;
+      return;
+    end
+
+    // one pass a cycle: judge the last rising edge, then drive
+    for (int t = 0; !(answered && rise >= 0 && (!second_offered || second_answered)); t++) begin
+      if (!answered && s_axi_arready === 1'b1)
+        fail($sformatf("read address ready while the read of %h waits for its response", address));
+      closed = fall >= 0 && rise < 0 && cycle >= fall + 10;
+      if (closed && (s_axi_arready === 1'b1 || s_axi_awready === 1'b1))
+        fail($sformatf("address channel ready %0d cycles into a core reset", cycle - fall));
+      if (aclk === 1'b0) begin
+        if (!answered && s_axi_rvalid === 1'b1) begin
+          answered = 1;
+          answered_at = cycle;
+          response = s_axi_rresp;
+          data = s_axi_rdata;
+        end else if (second_offered && second_taken < 0 && s_axi_arready === 1'b1) begin
+          second_taken = cycle;
+        end else if (second_taken >= 0 && !second_answered && s_axi_rvalid === 1'b1) begin
+          second_answered = 1;
+          second_response = s_axi_rresp;
+          second_data = s_axi_rdata;
+        end
+      end
+
+      if (t == offset) begin
+        rst_n = 1'b0;
+        fall = cycle;
+      end
+      if (t == offset + 16) begin
+        rst_n = 1'b1;
+        rise = cycle;
+      end
+      if (aclk === 1'b1) begin
+        if (answered && !second_offered)
+          axi_read_open = 0;
+        if (answered && !second_offered && closed && cycle > answered_at + 2) begin
+          s_axi_arvalid = 1'b1;
+          axi_read_open = 1;
+          second_offered = 1;
+        end
+        if (second_taken >= 0)
+          s_axi_arvalid = 1'b0;
+        if (second_answered)
+          axi_read_open = 0;
+      end
+
+      if (t > 2 * AXI_TIMEOUT) begin
+        fail($sformatf("read of %h with a core reset %0d cycles in lost its response", address, offset));
+        s_axi_arvalid = 1'b0;
+        axi_read_open = 0;
+        rst_n = 1'b1;
+        return;
+      end
+      @(negedge clk);
+    end
+    if (aclk !== 1'b1)
+      drive_phase();
+    axi_read_open = 0;
+
+    if (verbose)
+      note($sformatf("read of %h, core reset %0d cycles in: response %0d %0d cycles after the fall", address, offset,
+                     response, answered_at - fall));
+
+    // the read cut by the reset
+    if (answered_at <= fall) begin
+      if (response != 2'b00 || data !== held)
+        fail($sformatf("read of %h answered before a core reset: response %0d, data %h", address, response, data));
+    end else if (response == 2'b10) begin
+      if (data !== '0)
+        fail($sformatf("read of %h refused in a core reset returned %h", address, data));
+    end else if (response == 2'b00) begin
+      if (answered_at > fall + 8)
+        fail($sformatf("read of %h answered OKAY %0d cycles into a core reset", address, answered_at - fall));
+      else if (data !== held)
+        fail($sformatf("read of %h answered OKAY at a core reset with %h, expected %h", address, data, held));
+    end else begin
+      fail($sformatf("read of %h with a core reset %0d cycles in answered %0d", address, offset, response));
+    end
+
+    // the read offered during the reset
+    if (second_taken >= 0 && second_taken <= rise)
+      fail($sformatf("read of %h taken while the core is in reset", address));
+    if (second_response == 2'b10 && second_taken <= rise + 8) begin
+      if (second_data !== '0)
+        fail($sformatf("read of %h refused after a core reset returned %h", address, second_data));
+    end else if (second_offered && (second_response != 2'b00 || second_data !== reset_value)) begin
+      fail($sformatf("read of %h after a core reset: response %0d, data %h, expected %h", address,
+                     second_response, second_data, reset_value));
+    end
   endtask
 
   bit race_feeding;
