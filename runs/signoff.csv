@@ -29,16 +29,16 @@ ntb_top,bench_ready_to_egress_cycles,6
 ntb_top,bench_single_queue_cycles_per_tlp,3
 ntb_top,bench_single_read_queue_cycles_per_tlp,3
 ntb_top,bench_uneven_egress_gbps,2349.3
-ntb_top,cell_area_um2,4952.97
+ntb_top,cell_area_um2,4198.72
 ntb_top,core_area_um2,168280
 ntb_top,die_area_um2,170586
 ntb_top,excepted_endpoints,4
 ntb_top,exceptions,7
-ntb_top,hold_slack_ns,0.011996
+ntb_top,hold_slack_ns,0.006669
 ntb_top,max_delays_ns,0.869565
 ntb_top,period_ns,0.869565
-ntb_top,power_mw,780.263
-ntb_top,setup_slack_ns,0.035811
+ntb_top,power_mw,779.225
+ntb_top,setup_slack_ns,0.020067
 ntb_top,synth_cells,16746
 ntb_top,timed_endpoints,40507
-ntb_top,wire_length_um,434785
+ntb_top,wire_length_um,419382
