@@ -10,19 +10,13 @@ and give its result. ``make model`` runs the two Murphi models, one of the messa
 grant pipeline (model checking notes, Results). A finding counts as covered only once its run has
 passed, and the last column gives the run and its result.
 
-Sign-off ended ``SIGNOFF PASS`` at both levels, for the partition on the layout of run r15 and for
-the top on that of run r17 (sign-off excerpts of the partition and of the top). In those runs the
-bench check passed every item, and the gate-level runs passed 22 of 22 at each level. Scan shift,
-flat timing, the four-state reset simulation and the layout report ran on the same layouts (run
-record "Clock balance on extracted wires"). Two items stay open: the partition's clock skew against
-the plan's 20 ps, and the AXI read of R7 during a core reset, which the bench does not check. They
-are listed under Open after sign-off. The release call of 1.0 (release notes) rebuilt both layouts
-from a clean clone and ran the same checks again with the release bars, with the results that the
-release notes give. Runs r18 (partition) and r19 (top) since close the partition's skew and leave
-flat timing open instead (Open after sign-off). Both levels end ``SIGNOFF PASS`` under the release
-bars on r18 and r19 (release sign-off excerpt of r18 and r19), and the own checks there passed 19 of
-20, flat timing failing. Where a row below names r15 or r17, its run has not been repeated on r18
-and r19 unless it says so.
+Release 1.1 (release notes) is signed off under the release bars on the layouts of runs r18
+(partition) and r20 (top): both levels end ``SIGNOFF PASS`` with ``--release``, and every own check
+passes with an empty pending list (release sign-off excerpt of 1.1). In that sign-off the bench check
+passed every item, the gate-level runs passed at each level, and scan shift, flat timing, the
+four-state reset simulation and the layout report ran on the same layouts. Where a row below names
+an earlier run (r15, r17), its run has not been repeated on r18 and r20 unless it says so; the RTL
+is the same.
 
 First review
 ------------
@@ -133,8 +127,10 @@ First review
        modes at SS and FF, setup +6.9 ps and hold +9.7 ps, and the worst ``crd`` or ``tx_crd`` output
        meets setup by 16.9 ps. The top's sign-off meets setup by 35.8 ps and hold by
        12.0 ps at every corner and mode.
-       On run r19 the registers lie within 9.2 ps (SS) and 15.5 ps (FF), and flat timing misses
-       setup at SS by 26.0 ps on 183 egress outputs of the top (Open after sign-off).
+       On run r20 the registers lie within 9.7 ps (SS) and 15.8 ps (FF) (layout report), and flat
+       timing passes in both modes, setup +7.2 ps at SS and hold +7.1 ps at FF, after the top's
+       port hold buffers were fitted to the balanced tree (run record "Hold buffers at the top's
+       ports"). The top's sign-off of release 1.1 meets setup by +20.1 ps and hold by +6.7 ps.
    * - R11
      - 32-bit writes tear 64-bit entries
      - Between the two word writes of a LUT entry or window base, posted writes reach memory that the
@@ -250,25 +246,22 @@ stood, and every one is fixed in the specification and the RTL. Every bench run 
 Open after sign-off
 -------------------
 
-Sign-off does not judge these items. The first stands in the pending list of the project's own checks
-with its figures and the attempts on it; every path meets setup and hold in each level's own
-timing. The second is a gap in the bench.
+No item stays open. The last two were closed after release 1.0:
 
-==========================================  ============================================  =====  ======
-item                                        figure                                        run    finding
-==========================================  ============================================  =====  ======
-flat setup at SS, functional mode           -26.0 ps on 183 egress outputs of the top     r19
-AXI read during a core reset                SLVERR not checked, coverage point unreached         R7
-==========================================  ============================================  =====  ======
+=====================================  ==========================================================  =====
+item                                   closed by                                                   run
+=====================================  ==========================================================  =====
+flat setup at SS, functional mode      hold repair at the top fitted to the balanced tree (plan,    r20
+(-26.0 ps on 183 egress outputs on     Hold repair at the top); flat setup +7.2 ps at SS, hold
+r19)                                   +7.1 ps at FF
+AXI read during a core reset (R7)      read case of the config run; SLVERR checked, coverage       bench
+                                       point reached
+=====================================  ==========================================================  =====
 
-The partition's clock skew (48.5 ps at SS and 30.5 ps at FF on r15) is closed on r18 at 16.3 ps at
+The partition's clock skew (48.5 ps at SS and 30.5 ps at FF on r15) was closed on r18 at 16.3 ps at
 both corners by the stray-register stage and the clock balance on extracted wires (plan, Partition
-clock structure). The top, built again on r18's views (r19), meets its skew, pair and insertion
-bars, but flat timing now misses on the egress outputs that the top's routed repair loaded with
-hold buffers against its own port reference; flat timing takes a partition register as reference,
-whose clock path shares less with the launch (run record "Partition clock balance in the flow").
-The flat timing, partition insertion, clock pair and top skew items of run r16 were closed on r17.
-The 20 ps bars come from the skew item of the cycle budget (plan, Clocks).
+clock structure). The flat timing, partition insertion, clock pair and top skew items of run r16
+were closed on r17. The 20 ps bars come from the skew item of the cycle budget (plan, Clocks).
 
 Size
 ----

@@ -13,5 +13,6 @@ document                                           content
 `Design review <design_review.rst>`_               findings on the plan, their fixes and covering runs
 `Verification <verification.rst>`_                 testbench, reference model and runs
 `Model checking <model_checking.rst>`_             Murphi models of the ordering and credit protocol
+`Release 1.1 <release_1.1.rst>`_                   what 1.1 contains, its release sign-off, what is open
 `Release 1.0 <release_1.0.rst>`_                   what 1.0 contains, its release sign-off, what is open
 =================================================  ===========================================================

@@ -6,11 +6,10 @@ The block measures 875.07 x 194.94 um (4.49:1, run r17), and each of its four ``
 partitions 212.22 x 133.38 um (1.59:1, run r15). The partitions stand in a row along the south edge,
 7.81 um apart, facing the ports' transaction layers, and the switch core lies beyond the north edge.
 These notes give what the chip must provide around the block and what software must keep to. The
-pins themselves are specified in the interface specification. They describe release 1.0 (commit
-6880e07, layouts of runs r15 and r17), which is not signed off under the release bars: the release
-notes say which items are open. Runs r18 (partition) and r19 (top) since rebuilt the clock trees of
-both levels on the same floorplans; where a figure below names r19, it is from those layouts, and
-the others are those of release 1.0.
+pins themselves are specified in the interface specification. They describe release 1.1 (commit
+3b4fccf, layouts of runs r18 for the partition and r20 for the top), which is signed off under the
+release bars (release notes of 1.1). A figure that names no run is from those layouts; release 1.0
+(commit 6880e07, runs r15 and r17) had the same floorplans and pins.
 
 The core stands 1.08 um inside the die on every side. Below the partitions a band of 16 rows
 (4.32 um) holds a buffer for each south-edge port, and a north strip of 55 um holds the LUTs, the
@@ -108,14 +107,14 @@ without synchronizers, and the constraints add those 20 ps to their uncertainty 
 28 ps for hold). A generator that cannot hold the pair within 20 ps calls for the block to be timed
 again with its figure.
 
-Inside the block the registers are clocked at a mean of 649.4 ps after the ``clk`` pin at SS and
-347.2 ps at FF, and the ``aclk`` registers at 652.9 ps and 346.8 ps after the ``aclk`` pin, midway
-between early and late (run r19, hand-off views of the release sign-off build; on r17 654.1 and
-350.7 ps for ``clk``). The partitions' registers lie within 9.2 ps (SS) and 15.5 ps (FF) of the top's
-own (r19, layout report). The port budgets count from those mean arrivals, so the chip's clock tree must feed
-each clock pin of the block that much ahead of its partners' registers, or take the difference out
-of the partners' budgets. The hand-off constraints give the arrival of each corner as a number. The
-``aclk`` registers sit -0.1 ps (SS) and -2.5 ps (FF) from the ``clk`` registers' late mean (r19).
+Inside the block the registers are clocked at a mean of 647.7 ps after the ``clk`` pin at SS and
+346.1 ps at FF, and the ``aclk`` registers at 652.2 ps and 346.3 ps after the ``aclk`` pin, midway
+between early and late (run r20, hand-off views of the release sign-off build). The partitions'
+registers lie within 9.7 ps (SS) and 15.8 ps (FF) of the top's own (layout report). The port budgets
+count from those mean arrivals, so the chip's clock tree must feed each clock pin of the block that
+much ahead of its partners' registers, or take the difference out of the partners' budgets. The
+hand-off constraints give the arrival of each corner as a number. The ``aclk`` registers sit 0.9 ps
+(SS) and -1.9 ps (FF) from the ``clk`` registers' late mean.
 
 In scan shift mode (``test_mode`` and ``scan_en`` high) the tester drives the 100 MHz scan clock into
 both clock pins, and the whole block shifts on it (see Test).
@@ -173,9 +172,9 @@ chains                     stages  scan output
 5 to 35, odd-numbered      2,221   inverted
 =========================  ======  ================
 
-Every chain shifted at its length in the scan shift simulation of run r17. A chain of odd length
-inverts, because every stage passes its inverted output to the next. Shift timing meets hold by
-10.1 ps at FF flat across both levels (run r17).
+Every chain shifted at its length in the scan shift simulation of the release sign-off build. A
+chain of odd length inverts, because every stage passes its inverted output to the next. Shift timing
+meets hold by 8.1 ps at FF flat across both levels.
 
 Host domains
 ------------
@@ -234,8 +233,8 @@ The 3% static drop allowed on each rail is shared between the levels, because th
 =========  ======  =========  ==================================  ========================
 level      share   at 0.63 V  measured at sign-off (VDD, VSS)      run
 =========  ======  =========  ==================================  ========================
-partition  0.5%    3.2 mV     0.45%, 0.46%                        r15, 180.1 mW a partition
-top        2.5%    15.8 mV    2.20%, 2.08%                        r17, 780.3 mW in all
+partition  0.5%    3.2 mV     0.45%, 0.46%                        r18, 180.1 mW a partition
+top        2.5%    15.8 mV    2.20%, 2.08%                        r20, 779.2 mW in all
 =========  ======  =========  ==================================  ========================
 
 The two shares take the whole 3%, so the chip must hold each rail at the block's M9 straps, under
@@ -257,8 +256,7 @@ figures rest on those views and are estimates:
 - the timing of every path into or out of an SRAM, such as the LUT read of the translators (218 ps, or
   240 ps with the derate), the header macro and link register file of each partition, and the data
   banks' reads towards the egress registers;
-- the slack of both levels' sign-off (run r15 for the partition, run r17 for the top) and of the flat
-  timing wherever the worst path passes an SRAM;
+- the slack of both levels' sign-off and of the flat timing wherever the worst path passes an SRAM;
 - the SRAM power, and with it the total power and the drops given under Power.
 
 Software rules

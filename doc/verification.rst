@@ -134,7 +134,9 @@ Results
 
 The runs below are those of the top's sign-off bench check on run r17, built in Verilator with the
 sign-off's options, each with seed 1 at the 869.565 ps clock, with ``DOMAINS`` at 8. All eleven pass,
-in 13.4 s together. In the simulator all eleven runs pass with seed 1 on the same bench.
+in 13.4 s together. In the simulator all eleven runs pass with seed 1 on the same bench. The config run's
+figures are those of the bench with its read case of R7, which the bench check of release 1.1's
+sign-off passed with the other ten runs.
 
 =============  ======  =======  ========  ================================================
 run            result  cycles   time (s)  figures
@@ -144,7 +146,7 @@ route          pass    5,944    0.27
 ordering       pass    21,342   2.04
 quota          pass    12,278   0.87      containment 626 cycles after a 600-cycle timeout
 credits        pass    14,006   1.46
-config         pass    18,874   1.73
+config         pass    20,592   1.68      18,874 cycles before the read case of R7
 backpressure   pass    10,378   1.23      at most 5 beats after a drop, restart in 6 cycles
 uneven         pass    11,660   0.83      one queue and one read queue 3.00 cycles per
                                           TLP, 2,349.3 Gb/s uneven
@@ -650,19 +652,30 @@ the ``aclk`` port (``tests/cases/flat_timing_bad.sdc``) and passes only when the
 Results
 ~~~~~~~
 
-The layouts are those of run r15 (partition) and run r17 (top, commit 8e2316d), written out by the
-final stage. The kit has one set of extraction rules, so both corners read the same parasitics. Every
-driver with a load was annotated, and the 46 drivers without parasitics are unused read data bits of
-the link register file and the LUTs. Each session took 18 to 30 s and up to 2.3 GB at 8 threads.
+The layouts are those of runs r18 (partition) and r20 (top) of release 1.1, written out by the final
+stage of the release build. The kit has one set of extraction rules, so both corners read the same
+parasitics. Every driver with a load was annotated, and the 46 drivers without parasitics are unused
+read data bits of the link register file and the LUTs. Each session took 31 to 37 s and up to 2.3 GB
+at 4 threads.
 
 ==========  ======  ==============  ==============  =========  ==============  ==============  =========
 mode        corner  setup WNS (ps)  setup TNS (ps)  endpoints  hold WNS (ps)   hold TNS (ps)   endpoints
 ==========  ======  ==============  ==============  =========  ==============  ==============  =========
-func        SS      6.9             0               0          21.7            0               0
-func        FF      205.7           0               0          9.7             0               0
-scan_shift  SS      6,401.5         0               0          21.7            0               0
-scan_shift  FF      6,676.9         0               0          10.1            0               0
+func        SS      7.2             0               0          25.2            0               0
+func        FF      200.0           0               0          7.1             0               0
+scan_shift  SS      6,416.8         0               0          25.2            0               0
+scan_shift  FF      6,665.9         0               0          8.1             0               0
 ==========  ======  ==============  ==============  =========  ==============  ==============  =========
+
+The worst setup path starts and ends in one partition (``u_port1/u_admit.data_used[17]``, +7.2 ps at
+SS). The worst hold is on the top's egress outputs (``tx0_data[320]``, +7.1 ps at FF). On run r19
+the same check missed setup at SS by 26.0 ps on 183 egress outputs, each launched by a translator
+register through hold buffers that the top's routing stage had put in against the tree before the
+routed clock balance; run r20 fits those buffers to the balanced tree (run record "Hold buffers at
+the top's ports").
+
+On run r17 (release 1.0) the check passed with setup +6.9 ps at SS and hold +9.7 ps at FF, and the
+clock arrivals below were measured there.
 
 Clock arrival in the functional mode, midway between early and late, mean over each group:
 
@@ -676,15 +689,11 @@ top registers            6,920         654.1             350.7
 all registers            78,048        648.8             353.2
 =======================  ============  ================  ================
 
-The clock balance of the routed repair (run record "Clock balance on extracted wires") puts the
-partitions' registers within 6.4 ps of the top's own at SS and 6.1 ps at FF. The worst setup path
-starts and ends in one partition (``u_port2/u_cfg.quota_data[21]`` to ``u_admit.room_data[11]``,
-+6.9 ps at SS), the slack of the partition timed alone. The worst path that crosses a partition's
-pins is a partition output at its port (``u_port2/u_credit.tx_crd_active`` to ``tx2_crd_active``,
-+16.9 ps at SS). Such outputs lose up to 25 ps against the top's own timing, because the reference
-register that flat timing picks lies in another partition and shares less of the clock path, and
-the top's routed repair aims at 30 ps of setup slack for them. The worst hold is on the top's egress
-outputs (``u_xlate0.tx_hdr[68]`` to ``tx0_hdr[68]``, +9.7 ps at FF).
+On r17 the clock balance of the routed repair (run record "Clock balance on extracted wires") put
+the partitions' registers within 6.4 ps of the top's own at SS and 6.1 ps at FF. Partition outputs
+at the ports lose up to 25 ps against the top's own timing, because the reference register that flat
+timing picks lies in another partition and shares less of the clock path, and the top's routed
+repair aims at 30 ps of setup slack for them.
 
 On run r16 the top's registers sat 24 to 39 ps after the partitions' at SS, and 581 of the top's
 egress outputs missed setup by up to 23.4 ps.

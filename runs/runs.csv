@@ -56,4 +56,4 @@ r19a,2026-12-25,ntb_top,24f0ad9,routed repair,8,16746,7067,,,,,0,,trial on r18's
 r19b,2026-12-25,ntb_top,24f0ad9,routed repair,8,16746,7067,,,,,0,,trial as r19a with the stray-register step at the top too (16 registers moved); top skew 21.0/17.2; flat setup -22.7 on 12 egress outputs; not adopted
 r19c,2026-12-25,ntb_top,b5a7eb5,routed repair,8,16746,7067,,13.6,0,12.8,0,,trial as r19 with no hold repair in the first routed repair pass (test controls free); flat setup -12.4 on 14 egress outputs; the remaining output hold buffers come from the shift-mode pass; not adopted
 r20a,2026-12-26,ntb_top,3b4fccf,routed repair,8,16746,7067,,,,,0,,trial on r18's views from r19's clock-tree stage with -hold_missed_only in every hold repair of the top; hold buffers 1833 (repair stage) and 2428 (routing stage) against 3615 and 7210; flat setup -14.7 on 13 egress outputs of u_xlate1; not adopted alone (run record Hold buffers at the top's ports)
-r20,2026-12-26,ntb_top,3b4fccf,routed repair,8,16746,7067,121904,19.2,0,10.1,0,0,on r18's views; as r20a and the 1896 hold buffers that serve one output port alone taken out after the routed clock balance (111 put back; 358 in the shift pass); 3178 HB cells against 15790; flat setup +7.2 (SS) and hold +7.1 (FF); top skew 16.8/11.3 (balance count); pair +0.8/-1.9; partition insertion 9.8/17.6 (run record Hold buffers at the top's ports)
+r20,2026-12-26,ntb_top,3b4fccf,routed repair,8,16746,7067,121904,19.2,0,10.1,0,0,on r18's views; as r20a and the 1896 hold buffers that serve one output port alone taken out after the routed clock balance (111 put back; 358 in the shift pass); 3178 HB cells against 15790; flat setup +7.2 (SS) and hold +7.1 (FF); top skew 16.8/11.2; pair +0.9/-1.9; partition insertion 9.7/15.8 (layout report); sign-off setup +20.1 and hold +6.7; release 1.1 (run record Hold buffers at the top's ports)

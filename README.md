@@ -19,40 +19,31 @@ in `doc/integration.rst`), the review of the plan in `doc/design_review.rst`, th
 Status
 ------
 
-**Release 1.0 is commit 6880e07** (release notes in `doc/release_1.0.rst`), with the layouts of runs
-r15 (partition) and r17 (top); its release sign-off did not pass the release bars
-(`runs/release_1.0_signoff.txt`), on the partition's clock skew and a missing recorded figure.
+**Release 1.1 is commit a772f29** (release notes in `doc/release_1.1.rst`), with the layouts of runs
+r18 (partition) and r20 (top). It is signed off under the release bars: the partition and the top
+each end `SIGNOFF PASS` with `signoff run --release`, where no item may be open (29 and
+30 checks passed, the top's `levels` and `record` among them), and every own check and its
+failing case pass with an empty pending list (20 of 20). The release sign-off excerpt is
+`runs/release_signoff_1.1.txt`; it says how the steps of `make signoff RELEASE=1` ran on a clone
+whose build folder started empty, the partition's whole sign-off being that of r18 on the same
+layout and RTL, with its function checks run again on the released bench. The figures below are from r18 and r20 and that sign-off unless a row names another run.
+Release 1.0 (commit 6880e07, runs r15 and r17) did not pass the release bars.
 
-Since then the flow closes the partition's clock skew: a stage after routing moves registers that
-lie far from their leaf buffer, and the first routed repair pass balances the partition's tree on
-extracted wires (run r18; run record "Partition clock balance in the flow"). The top was built
-again on the new partition's views (run r19). The figures below are from r18 and r19 (commits
-4b3ea07 and 24f0ad9; the partition's inputs are the same at both) unless a row names another run.
+Since 1.0 the flow closes the partition's clock skew (run r18, run record "Partition clock balance
+in the flow") and the top's flat timing across both levels: the top's hold repairs no longer pad
+ends past the margin, and the hold buffers that serve an output port alone are taken out after the
+routed clock balance (run r20, run record "Hold buffers at the top's ports"). The bench now checks
+an AXI read cut by a core reset (design review R7). The RTL is frozen and unchanged since 1.0.
 
-**Both levels end `SIGNOFF PASS` under the release bars on r18 and r19** (`signoff run --release`,
-where no item may be open): the partition with 29 checks passed and the top with 30, its `levels` and
-`record` checks among them (release sign-off excerpt `runs/release_signoff_r19.txt`). The sign-off
-ran on a clean clone with an empty build folder, as the steps of `make signoff RELEASE=1`: the
-partition at commit 4b3ea07, the top and the own checks at b5a7eb5 (the excerpt says how), and
-its final DEFs equal those of the project's own build byte for byte. Of the own checks, run with an
-empty pending list, 19 of 20 passed; flat timing failed (below), so the release bars are not met
-and no new release is declared.
-
-- Closed: the specification and its review table, the RTL (frozen), the reference model and a
-  self-checking bench whose eleven runs pass, both levels routed with no router violation and proved
-  equal to the RTL, scan shift through every chain, the four-state reset simulation, the clock
-  structure of both levels (partition skew 16.3 ps at SS and FF, top skew 17.7 and 13.0 ps, the
-  `aclk` pair and the partitions' insertion within 20 ps), the hand-off views (`make handoff`) and
-  the Vt-mix reports.
-- Open: flat timing across both levels misses setup at SS by 26.0 ps on 183 egress outputs of the
-  top (r19), the one item in `signoff/pending`. Each such output is launched by a translator
-  register through about 170 ps of hold buffers from the top's routed repair, and flat timing takes
-  a register inside a partition as the port reference, whose clock path shares little with the
-  launch. Every path meets setup and hold in each level's own timing. On r17 the check passed
-  (+6.9 ps); three other top builds on r18's views missed it too (best -12.4 ps on 14 outputs).
-- Five mutants of the partition's draw and two of the top's survive the sign-off mutant check; the
-  egress unit bench catches one of them (99), and the test plan gives for each survivor the argument
-  why no pin of the top sees it.
+- Closed: the specification and its review table, the RTL, the reference model and a self-checking
+  bench whose eleven runs pass, both levels routed with no router violation and proved equal to the
+  RTL, scan shift through every chain, the four-state reset simulation, the clock structure of both
+  levels, flat timing in both modes at SS and FF, the hand-off views (`make handoff`), the Vt-mix
+  reports, and the sign-off of both levels under the release bars.
+- Open: five mutants of the partition's draw and two of the top's survive the sign-off mutant check;
+  the test plan gives for each survivor the argument why no pin of the top sees it, and the egress
+  unit bench catches one of them (99). The landing check takes about 50 minutes against the 30 that
+  CI aims at (Building).
 
 Targets and results
 -------------------
@@ -62,25 +53,24 @@ typical-only views, so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 1.15 GHz (869.565 ps) at SS 0.63 V 100 C, 26 ps setup and 8 ps hold uncertainty | sign-off slack: partition +16.6 / +5.5 ps, top +22.3 / +11.8 ps at every corner and mode | release sign-off of r18, r19 |
-| flat timing, both levels | as above | setup -26.0 ps at SS on 183 egress outputs (open), hold +10.1 ps (FF); shift mode passes | r19, `make flat-timing` |
-| sign-off | SIGNOFF PASS | partition SIGNOFF PASS with the release bars (29 checks); top SIGNOFF PASS with the release bars (30 checks) | release sign-off of r18, r19 |
-| release sign-off | SIGNOFF PASS with the release bars, every own check passing | not met: own checks 19 of 20, flat timing fails (above); both levels SIGNOFF PASS | release sign-off of r18, r19 (`runs/release_signoff_r19.txt`) |
+| core clock | 1.15 GHz (869.565 ps) at SS 0.63 V 100 C, 26 ps setup and 8 ps hold uncertainty | sign-off slack: partition +16.6 / +5.5 ps, top +20.1 / +6.7 ps at every corner and mode | release sign-off |
+| flat timing, both levels | as above | functional setup +7.2 ps (SS), hold +7.1 ps (FF); shift mode hold +8.1 ps (FF) | r20, `make flat-timing` |
+| sign-off | SIGNOFF PASS with the release bars, every own check passing | partition SIGNOFF PASS (29 checks), top SIGNOFF PASS (30 checks), own checks 20 of 20 | release sign-off (`runs/release_signoff_1.1.txt`) |
 | throughput | 2,332 Gb/s per block (goal) | 2,342.8 Gb/s egress, 2,342.7 Gb/s ingress (bench workload) | bench |
 | single-queue rate | one TLP every 3 cycles | 3.00 cycles per TLP (bench uneven) | bench |
 | grant to egress | at most 7 cycles | 5 cycles for all 976 TLPs measured | `make latency-check` |
-| coverage | 90 % of lines and branches | partition 99.6 % of lines, 98.9 % of branches; top 99.6 %, 99.0 % | release sign-off |
+| coverage | 90 % of lines and branches | partition 99.6 % of lines, 98.9 % of branches; top 99.7 %, 99.1 % | release sign-off |
 | mutants | 85 % of 30, 70 % of 20 in control | partition 90 %, 90 %; top 96.7 %, 95 % | release sign-off |
-| reset | no control output unknown after reset | none on the RTL or the final netlists | `make reset-sim`, release sign-off's own checks |
-| scan | every chain shifts | 8 partition chains, 36 top chains | `make scan-shift`, release sign-off's own checks |
+| reset | no control output unknown after reset | none on the RTL or the final netlists | `make reset-sim` |
+| scan | every chain shifts | 8 partition chains, 36 top chains | `make scan-shift` |
 | cells | at most 126,000 per partition and 56,000 at the top (locked ceiling); planned 63,000 and 28,000, corrected to about 73,500 and 16,700 at DOMAINS 8 | 73,456 per partition, 16,746 top (synthesized) | run record "RTL freeze", sign-off `size` |
 | SRAMs | 80 | 18 per partition, 8 at the top | layout |
-| Vt | RVT and LVT only | no SLVT instance; LVT 8.9 % of the partition's logic cells, 9.6 % of the top's | r18, r19, `runs/vt_mix_*.txt` |
-| outline | partition 1.6:1, top about 4.5:1, channels at most 8 um; die at most 28,310 and 170,600 um2 | 212.22 x 133.38 um, 875.07 x 194.94 um (28,306 and 170,586 um2), 7.81 um | r18, r19 |
+| Vt | RVT and LVT only | no SLVT instance; LVT 8.9 % of the partition's logic cells, 8.0 % of the top's | `runs/vt_mix_*.txt` |
+| outline | partition 1.6:1, top about 4.5:1, channels at most 8 um; die at most 28,310 and 170,600 um2 | 212.22 x 133.38 um, 875.07 x 194.94 um (28,306 and 170,586 um2), 7.81 um | layout report |
 | utilization | 66 % start in partitions | 70.6 % of the partition's core after the routed repair | r18, layout report |
-| layers, router DRC | M1-M6 partition, M1-M7 top, M8/M9 power; no router violation | as specified; 0 violations at both levels | CI, r18, r19 |
-| clock skew | 20 ps | partition 16.3 ps (SS), 16.3 ps (FF); top 17.7 ps, 13.0 ps | r18, r19, layout report |
-| `aclk` pair, partition insertion | 20 ps | -0.1 / -2.5 ps; 9.2 / 15.5 ps | r19 |
+| layers, router DRC | M1-M6 partition, M1-M7 top, M8/M9 power; no router violation | as specified; 0 violations at both levels | r18, r20 |
+| clock skew | 20 ps | partition 16.3 ps (SS), 16.3 ps (FF); top 16.8 ps, 11.2 ps | layout report |
+| `aclk` pair, partition insertion | 20 ps | +0.9 / -1.9 ps; 9.7 / 15.8 ps | layout report |
 | IR drop | 0.5 % partition, 2.5 % top | partition 0.46 %; top 2.20 % with the partitions' power | release sign-off |
 | DRC, LVS, equivalence | clean, equal to the RTL | pass at both levels | release sign-off |
 
@@ -94,7 +84,7 @@ Deliverables
 | hand-off views: GDS, LEF, Liberty and SPEF at slow, typical and fast, netlist, one stand-alone SDC a mode and corner | `flow/handoff.tcl`, `scripts/handoff_*` | `make handoff`: `build/handoff/LEVEL/` with a README and a manifest |
 | Vt-mix report of each level | `scripts/vt_mix_report.tcl` | `make vt-mix RUN=...`: `build/vt-mix/`, committed as `runs/vt_mix_*.txt` |
 | sign-off | `signoff/` | `make signoff`: `build/signoff/LEVEL/`, excerpts in `runs/signoff_*.txt` |
-| release notes and release sign-off | `doc/release_1.0.rst` | `make signoff RELEASE=1`: as above, excerpts in `runs/release_1.0_signoff.txt` (release 1.0) and `runs/release_signoff_r19.txt` (r18 and r19) |
+| release notes and release sign-off | `doc/release_1.1.rst`, `doc/release_1.0.rst` | `make signoff RELEASE=1`: as above, excerpts in `runs/release_signoff_1.1.txt` (release 1.1), `runs/release_1.0_signoff.txt` (release 1.0) and `runs/release_signoff_r19.txt` (r18 and r19) |
 
 Building
 --------
