@@ -89,4 +89,4 @@ What is open
 - Five mutants of the partition's draw (20, 25, 27, 98, 99) and two of the top's (20, 110) survive;
   the test plan gives for each the argument why no pin of the top sees it, and the egress unit bench
   catches 99. The mutant checks pass their bars.
-- The landing check takes about 50 minutes against the 30 that CI aims at (README, Building).
+- The landing check takes 46 minutes against the 30 that CI aims at (README, Building).

@@ -42,8 +42,8 @@ an AXI read cut by a core reset (design review R7). The RTL is frozen and unchan
   reports, and the sign-off of both levels under the release bars.
 - Open: five mutants of the partition's draw and two of the top's survive the sign-off mutant check;
   the test plan gives for each survivor the argument why no pin of the top sees it, and the egress
-  unit bench catches one of them (99). The landing check takes about 50 minutes against the 30 that
-  CI aims at (Building).
+  unit bench catches one of them (99). The landing check takes 46 minutes against the 30 that CI
+  aims at (Building).
 
 Targets and results
 -------------------
@@ -118,17 +118,12 @@ The test command is `make ci` (through `.ci/run`, which installs what it needs f
 PASS or FAIL line per step with its wall time and ends with a line `N passed, N failed`. It runs
 independent steps side by side: the function sign-off and the unit, reset and latency simulations
 beside synthesis and layout, which keep 8 threads, and then the checks on the final layouts in three
-lanes. On a clean clone of commit 23ddbde, with an empty HOME and 8 threads, the landing check
-passed 28 of 28 steps in 43 minutes, against the 30 that CI aims at, and its build gave both final
-DEFs of r15 and r17 byte for byte. The function sign-off (6 jobs) sets that time, and within it the
-sign-off's own mutant check of the top (drawing the mutants, building the mutated model and running
-it, about 12, 15 and 12 minutes on the landing check of a970867); the flow and the checks on the
-final layouts were done after about 36 minutes. The partition's clock balance, added since,
-lengthens the layout lane by about 15 minutes at 8 threads, so that the flow and the checks after it
-now set the time: on a clean clone of commit 4da03b8, with an empty HOME and 8 threads, the landing
-check passed 28 of 28 steps in 50 minutes (flow 39 minutes, function sign-off 43). CI time stays
-open: the project found no way to shorten those steps other than leaving them out of the landing
-check.
+lanes. On a clean clone of commit a772f29 (release 1.1), with an empty HOME and 8 threads, the
+landing check passed 28 of 28 steps in 46 minutes, against the 30 that CI aims at, and its build gave
+the final DEFs of r18 and r20 byte for byte. The flow and its clock balance take 34 minutes and the
+checks on the final layouts about 10 more; the function sign-off (6 jobs), whose mutant check of the
+top takes most of its 42 minutes, runs beside them. CI time stays open: the project found no way to
+shorten those steps other than leaving them out of the landing check.
 
 Sign-off is the machine's `signoff` command, configured in `signoff/ntb_port.toml` and
 `signoff/ntb_top.toml` with the specification's locked limits. Only `SIGNOFF PASS` is signed off.
