@@ -28,9 +28,6 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 set_load 8 [get_ports {tx_valid tx_sop tx_eop tx_data[*] tx_hdr[*] tx_domain[*] tx_crd_active lut_* cfg_rsp_*}]
 
-# The top holds the partition's reset high while it shifts, since the tester holds the top's.
-set_case_analysis 1 [get_ports rst_n]
-
 # PORT BUDGETS
 # The tester drives and samples every pin on scan_clk with 30% of the period outside.
 source /opt/signoff/sdc.tcl

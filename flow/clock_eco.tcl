@@ -147,8 +147,9 @@ proc worst_offset {offsets} {
 }
 
 # SIZES
-# A clock cell may take any cell of its kind, buffer or clock gate, of either
-# threshold, which gives steps of a few picoseconds.
+# A clock buffer may take any buffer of either threshold and a clock gate any
+# RVT clock gate, since the technology set-up bars LVT clock gates. That gives
+# steps of a few picoseconds.
 set balance_sizes [dict create BUFx {} ICGx {}]
 foreach kind {BUFx ICGx} {
   foreach cell [get_lib_cells */${kind}*_ASAP7_75t_*] {
