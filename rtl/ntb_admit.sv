@@ -37,18 +37,16 @@ module ntb_admit
   output logic [127:0]               enq_hdr,
   output logic [7:0]                 enq_first_slot,
   output logic [3:0]                 enq_beats,
-  output logic                       enq_pool,
   output logic [7:0]                 enq_route,
 
   input  logic                       rel_valid,
   input  logic [3:0]                 rel_domain,
   input  logic [1:0]                 rel_class,
   input  logic [3:0]                 rel_beats,
-  input  logic                       rel_pool,
 
   output logic [DOMAINS-1:0]         dom_contained,
-  input  logic [DOMAINS-1:0]         dom_credit_blocked,
-  input  logic [DOMAINS-1:0]         dom_granted,
+  input  logic [QUEUES-1:0]          queue_credit_blocked,
+  input  logic [QUEUES-1:0]          queue_granted,
   input  logic [DOMAINS-1:0]         dom_empty,
   input  logic                       tx_ready_q,
 
@@ -65,7 +63,7 @@ module ntb_admit
   output logic                       crd_active
 );
 
-  localparam int RECORD_BITS = 128 + 4 + 2 + 8 + 8 + 4 + 1 + 8;
+  localparam int RECORD_BITS = 128 + 4 + 2 + 8 + 8 + 4 + 8;
 
   // TLP STATE
   logic         hold_valid;
@@ -80,11 +78,12 @@ module ntb_admit
   logic [3:0]   hold_domain;
   logic [7:0]   hold_route;
   logic [2:0]   hold_discard;
-  logic         hold_quota_ok;
+  logic         hold_quota_hdr;     // header entry charged to the quota
+  logic [3:0]   hold_quota_data;    // data slots charged to the quota
   logic [1:0]   hold_credit_class;
   logic         hold_with_data;
 
-  logic         charge;
+  logic         start;
 
   // QUOTA DECISION
   logic [QUEUES-1:0][7:0] hdr_used;
@@ -100,7 +99,9 @@ module ntb_admit
   logic                   pending_q3;
   logic [2:0]             pending_hdr;
   logic [5:0]             pending_data;
-  logic                   quota_ok;
+  logic [6:0]             data_room_left;
+  logic                   quota_hdr_take;
+  logic [3:0]             quota_data_take;
   logic [2:0]             decision_discard;
   logic                   with_data;
   logic [4:0]             tlp_type;
@@ -109,15 +110,19 @@ module ntb_admit
   logic                   charge_valid_q;
   logic [3:0]             charge_domain_q;
   logic [1:0]             charge_class_q;
-  logic [3:0]             charge_beats_q;
+  logic                   charge_hdr_q;
+  logic [3:0]             charge_data_q;
+  logic [3:0]             charge_pool_data_q;
   logic                   charge_valid_q2;
   logic [3:0]             charge_domain_q2;
   logic [1:0]             charge_class_q2;
-  logic [3:0]             charge_beats_q2;
+  logic                   charge_hdr_q2;
+  logic [3:0]             charge_data_q2;
   logic                   charge_valid_q3;
   logic [3:0]             charge_domain_q3;
   logic [1:0]             charge_class_q3;
-  logic [3:0]             charge_beats_q3;
+  logic                   charge_hdr_q3;
+  logic [3:0]             charge_data_q3;
 
   always_comb begin
     select_room_hdr = 2'd0;
@@ -134,16 +139,29 @@ module ntb_admit
     end
   end
 
-  // The room counts miss the charges of the last four cycles, so those charges to the same queue
-  // are taken off the room here. Starts are two cycles apart, so at most two are pending.
-  assign pending_now = charge && hold_domain == mts_domain && hold_class == mts_class;
+  // The room counts miss the quota charges of the last four cycles, so those charges to the same
+  // queue are taken off the room here. Starts are two cycles apart, so at most two are pending.
+  assign pending_now = start && hold_domain == mts_domain && hold_class == mts_class;
   assign pending_q1 = charge_valid_q && charge_domain_q == mts_domain && charge_class_q == mts_class;
   assign pending_q2 = charge_valid_q2 && charge_domain_q2 == mts_domain && charge_class_q2 == mts_class;
   assign pending_q3 = charge_valid_q3 && charge_domain_q3 == mts_domain && charge_class_q3 == mts_class;
-  assign pending_hdr = 3'(pending_now) + 3'(pending_q1) + 3'(pending_q2) + 3'(pending_q3);
-  assign pending_data = (pending_now ? 6'(hold_beats) : 6'd0) + (pending_q1 ? 6'(charge_beats_q) : 6'd0)
-                        + (pending_q2 ? 6'(charge_beats_q2) : 6'd0) + (pending_q3 ? 6'(charge_beats_q3) : 6'd0);
-  assign quota_ok = 3'(select_room_hdr) > pending_hdr && 6'(mts_beats) + pending_data <= 6'(select_room_data);
+  assign pending_hdr = 3'(pending_now & hold_quota_hdr) + 3'(pending_q1 & charge_hdr_q)
+                       + 3'(pending_q2 & charge_hdr_q2) + 3'(pending_q3 & charge_hdr_q3);
+  assign pending_data = (pending_now ? 6'(hold_quota_data) : 6'd0) + (pending_q1 ? 6'(charge_data_q) : 6'd0)
+                        + (pending_q2 ? 6'(charge_data_q2) : 6'd0) + (pending_q3 ? 6'(charge_data_q3) : 6'd0);
+
+  // The quota takes what it has room for, and the rest of the TLP is charged to the pool.
+  assign data_room_left = 7'(select_room_data) - 7'(pending_data);
+  assign quota_hdr_take = 3'(select_room_hdr) > pending_hdr;
+
+  always_comb begin
+    if (data_room_left[6])
+      quota_data_take = 4'd0;
+    else if (data_room_left < 7'(mts_beats))
+      quota_data_take = data_room_left[3:0];
+    else
+      quota_data_take = mts_beats;
+  end
 
   always_comb begin
     if (mts_discard != DISCARD_NONE)
@@ -194,7 +212,8 @@ module ntb_admit
     hold_domain <= mts_domain;
     hold_route <= mts_route;
     hold_discard <= decision_discard;
-    hold_quota_ok <= quota_ok;
+    hold_quota_hdr <= quota_hdr_take;
+    hold_quota_data <= quota_data_take;
     hold_credit_class <= credit_class;
     hold_with_data <= with_data;
   end
@@ -204,7 +223,6 @@ module ntb_admit
   logic       space_ok;
   logic       start_admitted;
   logic       beat_admitted;
-  logic       start;
   logic       finish;
   logic       discard_finish;
   logic       sop_last;
@@ -232,7 +250,6 @@ module ntb_admit
 
   assign beat_admitted = hold_sop ? start_admitted : tlp_admitted;
   assign start = beat_go & hold_sop & start_admitted;
-  assign charge = start & hold_quota_ok;
   assign finish = beat_go & hold_eop & beat_admitted;
   assign discard_finish = beat_go & hold_eop & ~beat_admitted;
   assign finish_record = hold_sop ? alloc_ptr : ~alloc_ptr;
@@ -284,7 +301,7 @@ module ntb_admit
     );
 
     always_ff @(posedge record_clk) begin
-      stored <= {hold_hdr, hold_domain, hold_class, entry_head, slot_head, hold_beats, ~hold_quota_ok, hold_route};
+      stored <= {hold_hdr, hold_domain, hold_class, entry_head, slot_head, hold_beats, hold_route};
     end
 
     assign record[r] = stored;
@@ -292,7 +309,7 @@ module ntb_admit
 
   assign record_out = record[enq_ptr];
   assign enq_valid = record_done[enq_ptr] & ~enq_last;
-  assign {enq_hdr, enq_domain, enq_class, enq_entry, enq_first_slot, enq_beats, enq_pool, enq_route} = record_out;
+  assign {enq_hdr, enq_domain, enq_class, enq_entry, enq_first_slot, enq_beats, enq_route} = record_out;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -334,26 +351,68 @@ module ntb_admit
       charge_valid_q3 <= 1'b0;
       release_valid_q <= 1'b0;
     end else begin
-      charge_valid_q <= charge;
+      charge_valid_q <= start;
       charge_valid_q2 <= charge_valid_q;
       charge_valid_q3 <= charge_valid_q2;
-      release_valid_q <= rel_valid & ~rel_pool;
+      release_valid_q <= rel_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     charge_domain_q <= hold_domain;
     charge_class_q <= hold_class;
-    charge_beats_q <= hold_beats;
+    charge_hdr_q <= hold_quota_hdr;
+    charge_data_q <= hold_quota_data;
+    charge_pool_data_q <= hold_beats - hold_quota_data;
     charge_domain_q2 <= charge_domain_q;
     charge_class_q2 <= charge_class_q;
-    charge_beats_q2 <= charge_beats_q;
+    charge_hdr_q2 <= charge_hdr_q;
+    charge_data_q2 <= charge_data_q;
     charge_domain_q3 <= charge_domain_q2;
     charge_class_q3 <= charge_class_q2;
-    charge_beats_q3 <= charge_beats_q2;
+    charge_hdr_q3 <= charge_hdr_q2;
+    charge_data_q3 <= charge_data_q2;
     release_domain_q <= rel_domain;
     release_class_q <= rel_class;
     release_beats_q <= rel_beats;
+  end
+
+  // POOL-FIRST RELEASE
+  // A release gives back the pool share of its queue first and only the rest to the quota. The
+  // pool share of a queue therefore moves onto its quota as the queue drains, without any record
+  // of which TLP holds what.
+  logic [QUEUES-1:0][4:0] pool_hdr_held;     // up to a header pool of 16
+  logic [QUEUES-1:0][5:0] pool_data_held;    // up to a data pool of 60
+  logic [QUEUES-1:0]      increment;
+  logic [QUEUES-1:0]      decrement;
+  logic [QUEUES-1:0]      release_pool_hdr;
+  logic [QUEUES-1:0][3:0] release_pool_data;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      increment[q] = charge_valid_q && charge_domain_q == 4'(q / 3) && charge_class_q == 2'(q % 3);
+      decrement[q] = release_valid_q && release_domain_q == 4'(q / 3) && release_class_q == 2'(q % 3);
+      release_pool_hdr[q] = decrement[q] && pool_hdr_held[q] != 5'd0;
+      if (!decrement[q])
+        release_pool_data[q] = 4'd0;
+      else if (pool_data_held[q] < 6'(release_beats_q))
+        release_pool_data[q] = pool_data_held[q][3:0];
+      else
+        release_pool_data[q] = release_beats_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pool_hdr_held <= '0;
+      pool_data_held <= '0;
+    end else begin
+      for (int q = 0; q < QUEUES; q++) begin
+        pool_hdr_held[q] <= pool_hdr_held[q] + 5'(increment[q] && !charge_hdr_q) - 5'(release_pool_hdr[q]);
+        pool_data_held[q] <= pool_data_held[q] + (increment[q] ? 6'(charge_pool_data_q) : 6'd0)
+                             - 6'(release_pool_data[q]);
+      end
+    end
   end
 
   // Each counter's change is decoded and registered a cycle ahead, so the
@@ -367,12 +426,11 @@ module ntb_admit
       data_delta <= '0;
     end else begin
       for (int q = 0; q < QUEUES; q++) begin
-        logic increment;
-        logic decrement;
-        increment = charge_valid_q && charge_domain_q == 4'(q / 3) && charge_class_q == 2'(q % 3);
-        decrement = release_valid_q && release_domain_q == 4'(q / 3) && release_class_q == 2'(q % 3);
-        hdr_delta[q] <= 2'(increment) - 2'(decrement);
-        data_delta[q] <= (increment ? 5'(charge_beats_q) : 5'd0) - (decrement ? 5'(release_beats_q) : 5'd0);
+        logic quota_hdr_release;
+        quota_hdr_release = decrement[q] && !release_pool_hdr[q];
+        hdr_delta[q] <= 2'(increment[q] & charge_hdr_q) - 2'(quota_hdr_release);
+        data_delta[q] <= (increment[q] ? 5'(charge_data_q) : 5'd0)
+                         - (decrement[q] ? 5'(release_beats_q - release_pool_data[q]) : 5'd0);
       end
     end
   end
@@ -419,7 +477,10 @@ module ntb_admit
   // CREDIT RETURN
   logic                   event_valid;
   logic [1:0]             event_class;
+  logic                   event_hdr;
   logic [6:0]             event_data;
+  logic [2:0]             returned_hdr;     // pool share of a release, by class
+  logic [2:0][3:0]        returned_data;
   logic [2:0][7:0]        credit_hdr;
   logic [2:0][8:0]        credit_data;
   logic [2:0]             credit_pending;
@@ -434,22 +495,43 @@ module ntb_admit
     if (!rst_n) begin
       event_valid <= 1'b0;
       event_class <= CLASS_P;
+      event_hdr <= 1'b0;
       event_data <= 7'd0;
     end else begin
-      event_valid <= charge | discard_finish;
-      event_class <= charge ? hold_class : finish_credit_class;
-      event_data <= charge ? 7'(hold_beats) : discard_data;
+      event_valid <= start | discard_finish;
+      event_class <= start ? hold_class : finish_credit_class;
+      event_hdr <= start ? hold_quota_hdr : 1'b1;
+      event_data <= start ? 7'(hold_quota_data) : discard_data;
+    end
+  end
+
+  // The pool share is registered once more, because it follows the queue's counts.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      returned_hdr <= '0;
+      returned_data <= '0;
+    end else begin
+      for (int c = 0; c < 3; c++) begin
+        logic       class_hdr;
+        logic [3:0] class_data;
+        class_hdr = 1'b0;
+        class_data = 4'd0;
+        for (int d = 0; d < DOMAINS; d++) begin
+          class_hdr |= release_pool_hdr[3 * d + c];
+          class_data |= release_pool_data[3 * d + c];
+        end
+        returned_hdr[c] <= class_hdr;
+        returned_data[c] <= class_data;
+      end
     end
   end
 
   always_comb begin
     for (int c = 0; c < 3; c++) begin
       logic from_event;
-      logic from_release;
       from_event = event_valid && event_class == 2'(c);
-      from_release = rel_valid && rel_pool && rel_class == 2'(c);
-      added_hdr[c] = 8'(from_event) + 8'(from_release);
-      added_data[c] = (from_event ? 9'(event_data) : 9'd0) + (from_release ? 9'(rel_beats) : 9'd0);
+      added_hdr[c] = 8'(from_event & event_hdr) + 8'(returned_hdr[c]);
+      added_data[c] = (from_event ? 9'(event_data) : 9'd0) + 9'(returned_data[c]);
       credit_pending[c] = |{credit_hdr[c], credit_data[c]};
     end
   end
@@ -500,24 +582,35 @@ module ntb_admit
   assign crd_active = active_q;
 
   // CONTAINMENT
-  logic [DOMAINS-1:0][15:0] contain_timer;
+  // One timer per queue, because a grant of one queue must not clear the wait of another.
+  logic [QUEUES-1:0][15:0] contain_timer;
+  logic [QUEUES-1:0]       waiting;
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++)
+      waiting[q] = queue_credit_blocked[q] & ~queue_granted[q] & ~dom_contained[q / 3];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       contain_timer <= '0;
       dom_contained <= '0;
     end else begin
-      for (int d = 0; d < DOMAINS; d++) begin
-        logic waiting;
-        waiting = dom_credit_blocked[d] & ~dom_granted[d] & ~dom_contained[d];
-        if (!waiting)
-          contain_timer[d] <= 16'd0;
+      for (int q = 0; q < QUEUES; q++) begin
+        if (!waiting[q])
+          contain_timer[q] <= 16'd0;
         else if (tx_ready_q)
-          contain_timer[d] <= contain_timer[d] + 16'd1;
+          contain_timer[q] <= contain_timer[q] + 16'd1;
+      end
+      for (int d = 0; d < DOMAINS; d++) begin
+        logic expired;
+        expired = 1'b0;
+        for (int c = 0; c < 3; c++)
+          expired |= waiting[3 * d + c] & (contain_timer[3 * d + c] >= contain_timeout);
         if (dom_contained[d])
           dom_contained[d] <= ~(release_pulse[d] & dom_empty[d]);
         else
-          dom_contained[d] <= waiting & (contain_timer[d] >= contain_timeout);
+          dom_contained[d] <= expired;
       end
     end
   end

@@ -27,8 +27,7 @@ module ntb_arbiter #(
 
   // admission and containment
   input  logic [DOMAINS-1:0]        dom_contained,
-  output logic [DOMAINS-1:0]        dom_credit_blocked,
-  output logic [DOMAINS-1:0]        dom_granted
+  output logic [QUEUES-1:0]         queue_credit_blocked
 );
 
   // ELIGIBILITY
@@ -53,13 +52,12 @@ module ntb_arbiter #(
     if (!rst_n) begin
       eligible <= '0;
       domain_eligible <= '0;
-      dom_credit_blocked <= '0;
+      queue_credit_blocked <= '0;
     end else begin
       eligible <= eligible_next;
-      for (int d = 0; d < DOMAINS; d++) begin
+      queue_credit_blocked <= blocked_next;
+      for (int d = 0; d < DOMAINS; d++)
         domain_eligible[d] <= |eligible_next[3 * d +: 3];
-        dom_credit_blocked[d] <= |blocked_next[3 * d +: 3];
-      end
     end
   end
 
@@ -152,8 +150,6 @@ module ntb_arbiter #(
       end
     end
   end
-
-  assign dom_granted = last_granted;
 
   // GRANT REGISTERS
   logic [3:0] domain_code;

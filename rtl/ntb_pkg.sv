@@ -18,9 +18,9 @@ package ntb_pkg;
   localparam int POOL_HDR_P = 16;
   localparam int POOL_HDR_NP = 16;
   localparam int POOL_HDR_CPL = 16;
-  localparam int POOL_DATA_P = 32;
+  localparam int POOL_DATA_P = 60;
   localparam int POOL_DATA_NP = 8;
-  localparam int POOL_DATA_CPL = 32;
+  localparam int POOL_DATA_CPL = 60;
   localparam int POOL_HDR_TOTAL = POOL_HDR_P + POOL_HDR_NP + POOL_HDR_CPL;
   localparam int POOL_DATA_TOTAL = POOL_DATA_P + POOL_DATA_NP + POOL_DATA_CPL;
 

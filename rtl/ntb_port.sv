@@ -230,68 +230,64 @@ module ntb_port
   logic [127:0] enq_hdr;
   logic [7:0]   enq_first_slot;
   logic [3:0]   enq_beats;
-  logic         enq_pool;
   logic [7:0]   enq_route;
-  logic [DOMAINS-1:0] dom_credit_blocked;
-  logic [DOMAINS-1:0] dom_granted;
+  logic [QUEUES-1:0]  queue_credit_blocked;
+  logic [QUEUES-1:0]  grant_sel;
   logic [DOMAINS-1:0] dom_empty;
   logic         rel_valid;
   logic [3:0]   rel_domain;
   logic [1:0]   rel_class;
   logic [3:0]   rel_beats;
-  logic         rel_pool;
 
   ntb_admit #(.DOMAINS(DOMAINS)) u_admit (
-    .clk                (clk),
-    .rst_n              (port_rst_n),
-    .scan_en            (scan_en),
-    .mts_valid          (mts_valid),
-    .mts_ready          (mts_ready),
-    .mts_sop            (mts_sop),
-    .mts_eop            (mts_eop),
-    .mts_data           (mts_data),
-    .mts_hdr            (mts_hdr),
-    .mts_class          (mts_class),
-    .mts_beats          (mts_beats),
-    .mts_discard        (mts_discard),
-    .mts_domain         (mts_domain),
-    .mts_route          (mts_route),
-    .quota_hdr          (quota_hdr),
-    .quota_data         (quota_data),
-    .contain_timeout    (contain_timeout),
-    .release_pulse      (release_pulse),
-    .discard_count_inc  (discard_count_inc),
-    .slot_head          (slot_head),
-    .slot_free_count    (slot_free_count),
-    .slot_push_valid    (slot_push_valid),
-    .slot_write_data    (slot_write_data),
-    .entry_head         (entry_head),
-    .entry_free_count   (entry_free_count),
-    .entry_take         (entry_take),
-    .enq_valid          (enq_valid),
-    .enq_domain         (enq_domain),
-    .enq_class          (enq_class),
-    .enq_entry          (enq_entry),
-    .enq_hdr            (enq_hdr),
-    .enq_first_slot     (enq_first_slot),
-    .enq_beats          (enq_beats),
-    .enq_pool           (enq_pool),
-    .enq_route          (enq_route),
-    .dom_contained      (contained),
-    .dom_credit_blocked (dom_credit_blocked),
-    .dom_granted        (dom_granted),
-    .dom_empty          (dom_empty),
-    .tx_ready_q         (tx_ready_q),
-    .rel_valid          (rel_valid),
-    .rel_domain         (rel_domain),
-    .rel_class          (rel_class),
-    .rel_beats          (rel_beats),
-    .rel_pool           (rel_pool),
-    .crd_valid          (crd_valid),
-    .crd_class          (crd_class),
-    .crd_hdr            (crd_hdr),
-    .crd_data           (crd_data),
-    .crd_active         (crd_active)
+    .clk                  (clk),
+    .rst_n                (port_rst_n),
+    .scan_en              (scan_en),
+    .mts_valid            (mts_valid),
+    .mts_ready            (mts_ready),
+    .mts_sop              (mts_sop),
+    .mts_eop              (mts_eop),
+    .mts_data             (mts_data),
+    .mts_hdr              (mts_hdr),
+    .mts_class            (mts_class),
+    .mts_beats            (mts_beats),
+    .mts_discard          (mts_discard),
+    .mts_domain           (mts_domain),
+    .mts_route            (mts_route),
+    .quota_hdr            (quota_hdr),
+    .quota_data           (quota_data),
+    .contain_timeout      (contain_timeout),
+    .release_pulse        (release_pulse),
+    .discard_count_inc    (discard_count_inc),
+    .slot_head            (slot_head),
+    .slot_free_count      (slot_free_count),
+    .slot_push_valid      (slot_push_valid),
+    .slot_write_data      (slot_write_data),
+    .entry_head           (entry_head),
+    .entry_free_count     (entry_free_count),
+    .entry_take           (entry_take),
+    .enq_valid            (enq_valid),
+    .enq_domain           (enq_domain),
+    .enq_class            (enq_class),
+    .enq_entry            (enq_entry),
+    .enq_hdr              (enq_hdr),
+    .enq_first_slot       (enq_first_slot),
+    .enq_beats            (enq_beats),
+    .enq_route            (enq_route),
+    .dom_contained        (contained),
+    .queue_credit_blocked (queue_credit_blocked),
+    .queue_granted        (grant_sel),
+    .dom_empty            (dom_empty),
+    .tx_ready_q           (tx_ready_q),
+    .rel_valid            (rel_valid),
+    .rel_domain           (rel_domain),
+    .rel_class            (rel_class),
+    .rel_beats            (rel_beats),
+    .crd_valid            (crd_valid),
+    .crd_class            (crd_class),
+    .crd_hdr              (crd_hdr),
+    .crd_data             (crd_data),
+    .crd_active           (crd_active)
   );
 
   // SLOT STORE AND ENTRY ALLOCATION
@@ -355,13 +351,11 @@ module ntb_port
   logic [127:0] gnt_hdr;
   logic [7:0]   gnt_first_slot;
   logic [3:0]   gnt_beats;
-  logic         gnt_pool;
   logic [7:0]   gnt_route;
   logic         tx_grant_ready;
 
   // QUEUES AND ARBITER
   logic [QUEUES-1:0]      grant_hit;
-  logic [QUEUES-1:0]      grant_sel;
   logic [QUEUES-1:0]      head_valid_next;
   logic [QUEUES-1:0][3:0] head_beats_next;
   logic [QUEUES-1:0]      order_ok_next;
@@ -377,7 +371,6 @@ module ntb_port
     .enq_hdr         (enq_hdr),
     .enq_first_slot  (enq_first_slot),
     .enq_beats       (enq_beats),
-    .enq_pool        (enq_pool),
     .enq_route       (enq_route),
     .grant_hit       (grant_hit),
     .grant_sel       (grant_sel),
@@ -389,30 +382,28 @@ module ntb_port
     .gnt_hdr         (gnt_hdr),
     .gnt_first_slot  (gnt_first_slot),
     .gnt_beats       (gnt_beats),
-    .gnt_pool        (gnt_pool),
     .gnt_route       (gnt_route),
     .dom_empty       (dom_empty)
   );
 
   ntb_arbiter #(.DOMAINS(DOMAINS)) u_arbiter (
-    .clk                (clk),
-    .rst_n              (port_rst_n),
-    .head_valid_next    (head_valid_next),
-    .head_beats_next    (head_beats_next),
-    .order_ok_next      (order_ok_next),
-    .ecrd_hdr           (ecrd_hdr),
-    .ecrd_data          (ecrd_data),
-    .ecrd_take_hit      (ecrd_take_hit),
-    .tx_grant_ready     (tx_grant_ready),
-    .grant_hit          (grant_hit),
-    .grant_sel          (grant_sel),
-    .gnt_valid          (gnt_valid),
-    .gnt_domain         (gnt_domain),
-    .gnt_class          (gnt_class),
-    .gnt_flush          (gnt_flush),
-    .dom_contained      (contained),
-    .dom_credit_blocked (dom_credit_blocked),
-    .dom_granted        (dom_granted)
+    .clk                  (clk),
+    .rst_n                (port_rst_n),
+    .head_valid_next      (head_valid_next),
+    .head_beats_next      (head_beats_next),
+    .order_ok_next        (order_ok_next),
+    .ecrd_hdr             (ecrd_hdr),
+    .ecrd_data            (ecrd_data),
+    .ecrd_take_hit        (ecrd_take_hit),
+    .tx_grant_ready       (tx_grant_ready),
+    .grant_hit            (grant_hit),
+    .grant_sel            (grant_sel),
+    .gnt_valid            (gnt_valid),
+    .gnt_domain           (gnt_domain),
+    .gnt_class            (gnt_class),
+    .gnt_flush            (gnt_flush),
+    .dom_contained        (contained),
+    .queue_credit_blocked (queue_credit_blocked)
   );
 
 
@@ -429,7 +420,6 @@ module ntb_port
     .gnt_hdr          (gnt_hdr),
     .gnt_first_slot   (gnt_first_slot),
     .gnt_beats        (gnt_beats),
-    .gnt_pool         (gnt_pool),
     .gnt_route        (gnt_route),
     .tx_grant_ready   (tx_grant_ready),
     .rd_valid         (rd_valid),
@@ -440,7 +430,6 @@ module ntb_port
     .rel_domain       (rel_domain),
     .rel_class        (rel_class),
     .rel_beats        (rel_beats),
-    .rel_pool         (rel_pool),
     .entry_release    (entry_release),
     .entry_release_id (entry_release_id),
     .win_size_log2    (win_size_log2),

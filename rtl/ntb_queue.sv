@@ -17,7 +17,6 @@ module ntb_queue
   input  logic [127:0]              enq_hdr,
   input  logic [7:0]                enq_first_slot,
   input  logic [3:0]                enq_beats,
-  input  logic                      enq_pool,
   input  logic [7:0]                enq_route,
 
   // grant, in the decision cycle and registered
@@ -35,7 +34,6 @@ module ntb_queue
   output logic [127:0]              gnt_hdr,
   output logic [7:0]                gnt_first_slot,
   output logic [3:0]                gnt_beats,
-  output logic                      gnt_pool,
   output logic [7:0]                gnt_route,
 
   output logic [DOMAINS-1:0]        dom_empty
@@ -46,10 +44,9 @@ module ntb_queue
   logic [QUEUES-1:0][7:0]         head_entry;
   logic [QUEUES-1:0][127:0]       head_hdr;
   logic [QUEUES-1:0][7:0]         head_next;
-  logic [QUEUES-1:0]              head_pool;
   logic [QUEUES-1:0][7:0]         head_first;
   logic [QUEUES-1:0][7:0]         head_route;
-  logic [QUEUES-1:0][8:0]         head_record;
+  logic [QUEUES-1:0][9:0]         head_record;
 
   // QUEUE POINTERS
   logic [QUEUES-1:0][8:0]         count;
@@ -62,14 +59,16 @@ module ntb_queue
   logic [QUEUES-1:0]              head_patch;
 
   // ORDERING STATE
-  logic [DOMAINS-1:0][8:0]        posted_enq;
-  logic [DOMAINS-1:0][8:0]        posted_dep;
+  logic [DOMAINS-1:0][9:0]        posted_enq;
+  logic [DOMAINS-1:0][9:0]        posted_dep;
   logic [DOMAINS-1:0][8:0]        backlog;      // posted TLPs queued
   logic [DOMAINS-1:0][15:0][8:0]  bucket;
   logic [DOMAINS-1:0][15:0]       bucket_empty;
+  logic [DOMAINS-1:0]             epoch_end;
+  logic [QUEUES-1:0]              front_aged;
 
   // ENQUEUE DECODE
-  logic [8:0] enq_record;
+  logic [9:0] enq_record;
   logic [3:0] enq_hash;
   logic [3:0] posted_hash [DOMAINS];
 
@@ -200,7 +199,6 @@ module ntb_queue
     gnt_hdr = '0;
     gnt_first_slot = 8'd0;
     gnt_beats = 4'd0;
-    gnt_pool = 1'b0;
     gnt_route = 8'd0;
     for (int q = 0; q < QUEUES; q++) begin
       if (grant_sel[q]) begin
@@ -208,7 +206,6 @@ module ntb_queue
         gnt_hdr |= head_hdr[q];
         gnt_first_slot |= head_first[q];
         gnt_beats |= head_beats[q];
-        gnt_pool |= head_pool[q];
         gnt_route |= head_route[q];
       end
     end
@@ -296,7 +293,6 @@ module ntb_queue
 
   always_comb begin
     enq_link = 32'd0;
-    enq_link[8] = enq_pool;
     case (enq_class)
       CLASS_P: begin
         enq_link[16:9] = enq_first_slot;
@@ -304,13 +300,13 @@ module ntb_queue
         enq_link[28:21] = enq_route;
       end
       CLASS_NP: begin
-        enq_link[17:9] = enq_record;
-        enq_link[25:18] = enq_route;
+        enq_link[18:9] = enq_record;
+        enq_link[26:19] = enq_route;
       end
       default: begin
         enq_link[16:9] = enq_first_slot;
         enq_link[20:17] = enq_beats;
-        enq_link[29:21] = enq_record;
+        enq_link[30:21] = enq_record;
       end
     endcase
   end
@@ -348,7 +344,7 @@ module ntb_queue
   logic              load_from_buffer;
   logic              load_patch;
   logic [7:0]        load_patch_next;
-  // The top two bits of a link entry are never set.
+  // Bit 8 and bit 31 of a link entry are never set.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0]       load_link;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -404,7 +400,6 @@ module ntb_queue
     logic [7:0]   entry;
     logic [127:0] hdr;
     logic [7:0]   next;
-    logic         pool;
 
     ntb_clock_gate u_head_gate (
       .clk_in      (clk),
@@ -418,11 +413,9 @@ module ntb_queue
         entry <= load_entry;
         hdr <= load_hdr;
         next <= load_next;
-        pool <= load_link[8];
       end else if (load_direct[q]) begin
         entry <= enq_entry;
         hdr <= enq_hdr;
-        pool <= enq_pool;
       end else if (head_patch[q]) begin
         next <= tail_write_next;
       end
@@ -431,7 +424,6 @@ module ntb_queue
     assign head_entry[q] = entry;
     assign head_hdr[q] = hdr;
     assign head_next[q] = next;
-    assign head_pool[q] = pool;
 
     if (CLASS == CLASS_P) begin : g_posted
       logic [7:0] first;
@@ -453,15 +445,15 @@ module ntb_queue
       assign head_first[q] = first;
       assign head_beats[q] = beats;
       assign head_route[q] = route;
-      assign head_record[q] = 9'd0;
+      assign head_record[q] = 10'd0;
     end else if (CLASS == CLASS_NP) begin : g_request
-      logic [8:0] record;
+      logic [9:0] record;
       logic [7:0] route;
 
       always_ff @(posedge head_clk) begin
         if (load_refill[q]) begin
-          record <= load_link[17:9];
-          route <= load_link[25:18];
+          record <= load_link[18:9];
+          route <= load_link[26:19];
         end else if (load_direct[q]) begin
           record <= enq_record;
           route <= enq_route;
@@ -475,13 +467,13 @@ module ntb_queue
     end else begin : g_completion
       logic [7:0] first;
       logic [3:0] beats;
-      logic [8:0] record;
+      logic [9:0] record;
 
       always_ff @(posedge head_clk) begin
         if (load_refill[q]) begin
           first <= load_link[16:9];
           beats <= load_link[20:17];
-          record <= load_link[29:21];
+          record <= load_link[30:21];
         end else if (load_direct[q]) begin
           first <= enq_first_slot;
           beats <= enq_beats;
@@ -539,9 +531,9 @@ module ntb_queue
         arrive = enq_hit[3 * d];
         leave = grant_hit[3 * d];
         if (arrive)
-          posted_enq[d] <= posted_enq[d] + 9'd1;
+          posted_enq[d] <= posted_enq[d] + 10'd1;
         if (leave)
-          posted_dep[d] <= posted_dep[d] + 9'd1;
+          posted_dep[d] <= posted_dep[d] + 10'd1;
         if (arrive && !leave)
           backlog[d] <= backlog[d] + 9'd1;
         else if (leave && !arrive)
@@ -566,14 +558,64 @@ module ntb_queue
         bucket_empty[d][h] = bucket[d][h] == 9'd0;
   end
 
+  // ENTRY AGES
+  // Each request and completion queue counts its entries by the epoch of 256 posted departures in
+  // which they arrived. Entries leave oldest first, so the front one is aged, two or more epochs
+  // old, while the aged count is not zero. An entry that arrives with the last departure of an
+  // epoch is counted in the next one, which only ages it later.
+  always_comb begin
+    for (int d = 0; d < DOMAINS; d++)
+      epoch_end[d] = grant_hit[3 * d] && posted_dep[d][7:0] == 8'hff;
+  end
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_age
+    if (q % 3 == 0) begin : g_posted
+      assign front_aged[q] = 1'b0;
+    end else begin : g_waiting
+      logic [8:0] aged;
+      logic [8:0] previous;
+      logic [8:0] current;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          aged <= '0;
+          previous <= '0;
+          current <= '0;
+        end else begin
+          logic take_aged;
+          logic take_previous;
+          logic take_current;
+          take_aged = grant_hit[q] && aged != 9'd0;
+          take_previous = grant_hit[q] && aged == 9'd0 && previous != 9'd0;
+          take_current = grant_hit[q] && aged == 9'd0 && previous == 9'd0;
+          if (epoch_end[q / 3]) begin
+            aged <= aged + previous - 9'(take_aged) - 9'(take_previous);
+            previous <= current - 9'(take_current);
+            current <= 9'(enq_hit[q]);
+          end else begin
+            aged <= aged - 9'(take_aged);
+            previous <= previous - 9'(take_previous);
+            current <= current + 9'(enq_hit[q]) - 9'(take_current);
+          end
+        end
+      end
+
+      assign front_aged[q] = aged != 9'd0;
+    end
+  end
+
   // ORDERING
   // Earlier posted TLPs remain while the distance from the departure count to the record is
   // non-zero and within the backlog. IDO passes them only when the ID's bucket is empty.
-  function automatic logic remain(input logic [8:0] record, input logic [8:0] departures,
+  //
+  // An aged entry has seen at least 257 posted departures, more than any backlog, so it has none
+  // left to wait for. A younger one has seen at most 512, which the 10-bit distance still tells
+  // apart from a backlog of up to 256.
+  function automatic logic remain(input logic [9:0] record, input logic [9:0] departures,
                                   input logic [8:0] posted_backlog);
-    logic [8:0] distance;
+    logic [9:0] distance;
     distance = record - departures;
-    return distance != 9'd0 && distance <= posted_backlog;
+    return distance != 10'd0 && distance <= 10'(posted_backlog);
   endfunction
 
   function automatic logic order_ok(input logic [1:0] class_code, input logic [127:0] hdr,
@@ -593,7 +635,8 @@ module ntb_queue
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++)
-      order_ok_head[q] = order_ok(2'(q % 3), head_hdr[q], remain(head_record[q], posted_dep[q / 3], backlog[q / 3]),
+      order_ok_head[q] = order_ok(2'(q % 3), head_hdr[q],
+                                  !front_aged[q] && remain(head_record[q], posted_dep[q / 3], backlog[q / 3]),
                                   bucket_empty[q / 3]);
   end
 
@@ -617,14 +660,16 @@ module ntb_queue
 
   // The refilled queue's domain is selected in the read cycle. Its counts cannot fall in that
   // cycle, since the domain sits out the pick after its grant, and a rise there comes from a later
-  // posted TLP, which the entry need not wait for.
+  // posted TLP, which the entry need not wait for. The grant has already taken its own entry off
+  // the ages, so the age sampled then is that of the entry being read.
   logic [3:0]  refill_domain;
   logic [1:0]  refill_class;
   logic [1:0]  load_class;
-  logic [8:0]  load_dep;
+  logic        load_aged;
+  logic [9:0]  load_dep;
   logic [8:0]  load_backlog;
   logic [15:0] load_empty;
-  logic [8:0]  load_record;
+  logic [9:0]  load_record;
   logic [3:0]  load_beats;
 
   always_comb begin
@@ -641,15 +686,17 @@ module ntb_queue
   always_ff @(posedge clk) begin
     if (refill_valid) begin
       load_class <= refill_class;
+      load_aged <= |(refill_queue & front_aged);
       load_dep <= posted_dep[refill_domain];
       load_backlog <= backlog[refill_domain];
       load_empty <= bucket_empty[refill_domain];
     end
   end
 
-  assign load_record = load_class == CLASS_NP ? load_link[17:9] : load_link[29:21];
+  assign load_record = load_class == CLASS_NP ? load_link[18:9] : load_link[30:21];
   assign load_beats = load_class == CLASS_NP ? 4'd0 : load_link[20:17];
-  assign order_ok_refill = order_ok(load_class, load_hdr, remain(load_record, load_dep, load_backlog), load_empty);
+  assign order_ok_refill = order_ok(load_class, load_hdr, !load_aged && remain(load_record, load_dep, load_backlog),
+                                    load_empty);
 
   // NEXT HEADS
   always_comb begin
@@ -681,5 +728,12 @@ module ntb_queue
     (load_refill & head_valid) == '0);
   direct_into_refill: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) (load_direct & load_refill) == '0);
   grant_of_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on) (grant_hit & ~head_valid) == '0);
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_age_check
+    if (q % 3 != 0) begin : g_waiting
+      age_total: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_on)
+        g_age[q].g_waiting.aged + g_age[q].g_waiting.previous + g_age[q].g_waiting.current == count[q]);
+    end
+  end
 
 endmodule

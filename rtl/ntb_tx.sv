@@ -15,7 +15,6 @@ module ntb_tx #(
   input  logic [127:0]                 gnt_hdr,
   input  logic [7:0]                   gnt_first_slot,
   input  logic [3:0]                   gnt_beats,
-  input  logic                         gnt_pool,
   input  logic [7:0]                   gnt_route,
   output logic                         tx_grant_ready,
 
@@ -30,7 +29,6 @@ module ntb_tx #(
   output logic [3:0]                   rel_domain,
   output logic [1:0]                   rel_class,
   output logic [3:0]                   rel_beats,
-  output logic                         rel_pool,
   output logic                         entry_release,
   output logic [7:0]                   entry_release_id,
 
@@ -70,7 +68,6 @@ module ntb_tx #(
   logic [3:0] cur_domain;
   logic [1:0] cur_class;
   logic [3:0] cur_beats;
-  logic       cur_pool;
   logic [7:0] cur_entry;
 
   // parked TLP, header loaded and waiting to start
@@ -80,7 +77,6 @@ module ntb_tx #(
   logic [3:0] park_beats;
   logic [3:0] park_domain;
   logic [1:0] park_class;
-  logic       park_pool;
   logic [7:0] park_entry;
 
   // start candidate
@@ -90,7 +86,6 @@ module ntb_tx #(
   logic [3:0] start_beats;
   logic [3:0] start_domain;
   logic [1:0] start_class;
-  logic       start_pool;
   logic [7:0] start_entry;
   logic       start_zero;
   logic [3:0] start_total;
@@ -123,7 +118,6 @@ module ntb_tx #(
   assign start_beats = park_valid ? park_beats : gnt_beats;
   assign start_domain = park_valid ? park_domain : gnt_domain;
   assign start_class = park_valid ? park_class : gnt_class;
-  assign start_pool = park_valid ? park_pool : gnt_pool;
   assign start_entry = park_valid ? park_entry : gnt_entry;
   assign start_zero = start_beats == 4'd0;
   assign start_total = start_zero ? 4'd1 : start_beats;
@@ -163,7 +157,6 @@ module ntb_tx #(
       cur_domain <= start_domain;
       cur_class <= start_class;
       cur_beats <= start_beats;
-      cur_pool <= start_pool;
       cur_entry <= start_entry;
     end
   end
@@ -185,7 +178,6 @@ module ntb_tx #(
       park_beats <= gnt_beats;
       park_domain <= gnt_domain;
       park_class <= gnt_class;
-      park_pool <= gnt_pool;
       park_entry <= gnt_entry;
     end
   end
@@ -218,7 +210,6 @@ module ntb_tx #(
       rel_domain <= follow ? cur_domain : start_domain;
       rel_class <= follow ? cur_class : start_class;
       rel_beats <= follow ? cur_beats : start_beats;
-      rel_pool <= follow ? cur_pool : start_pool;
       entry_release_id <= follow ? cur_entry : start_entry;
     end
   end

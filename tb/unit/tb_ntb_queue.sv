@@ -19,7 +19,6 @@ module tb_ntb_queue;
   logic [127:0] enq_hdr;
   logic [7:0]   enq_first_slot;
   logic [3:0]   enq_beats;
-  logic         enq_pool;
   logic [7:0]   enq_route;
 
   // ARBITER AND CREDITS
@@ -34,8 +33,7 @@ module tb_ntb_queue;
   logic [QUEUES-1:0]      ecrd_take_hit;
   logic                   tx_grant_ready;
   logic [DOMAINS-1:0]     dom_contained;
-  logic [DOMAINS-1:0]     dom_credit_blocked;
-  logic [DOMAINS-1:0]     dom_granted;
+  logic [QUEUES-1:0]      queue_credit_blocked;
   logic [DOMAINS-1:0]     dom_empty;
   logic                   tx_crd_valid;
   logic [3:0]             tx_crd_domain;
@@ -53,7 +51,6 @@ module tb_ntb_queue;
   logic [127:0] gnt_hdr;
   logic [7:0]   gnt_first_slot;
   logic [3:0]   gnt_beats;
-  logic         gnt_pool;
   logic [7:0]   gnt_route;
 
   ntb_queue #(.DOMAINS(DOMAINS)) u_queue (
@@ -67,7 +64,6 @@ module tb_ntb_queue;
     .enq_hdr         (enq_hdr),
     .enq_first_slot  (enq_first_slot),
     .enq_beats       (enq_beats),
-    .enq_pool        (enq_pool),
     .enq_route       (enq_route),
     .grant_hit       (grant_hit),
     .grant_sel       (grant_sel),
@@ -79,30 +75,28 @@ module tb_ntb_queue;
     .gnt_hdr         (gnt_hdr),
     .gnt_first_slot  (gnt_first_slot),
     .gnt_beats       (gnt_beats),
-    .gnt_pool        (gnt_pool),
     .gnt_route       (gnt_route),
     .dom_empty       (dom_empty)
   );
 
   ntb_arbiter #(.DOMAINS(DOMAINS)) u_arbiter (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .head_valid_next    (head_valid_next),
-    .head_beats_next    (head_beats_next),
-    .order_ok_next      (order_ok_next),
-    .ecrd_hdr           (ecrd_hdr),
-    .ecrd_data          (ecrd_data),
-    .ecrd_take_hit      (ecrd_take_hit),
-    .tx_grant_ready     (tx_grant_ready),
-    .grant_hit          (grant_hit),
-    .grant_sel          (grant_sel),
-    .gnt_valid          (gnt_valid),
-    .gnt_domain         (gnt_domain),
-    .gnt_class          (gnt_class),
-    .gnt_flush          (gnt_flush),
-    .dom_contained      (dom_contained),
-    .dom_credit_blocked (dom_credit_blocked),
-    .dom_granted        (dom_granted)
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .head_valid_next      (head_valid_next),
+    .head_beats_next      (head_beats_next),
+    .order_ok_next        (order_ok_next),
+    .ecrd_hdr             (ecrd_hdr),
+    .ecrd_data            (ecrd_data),
+    .ecrd_take_hit        (ecrd_take_hit),
+    .tx_grant_ready       (tx_grant_ready),
+    .grant_hit            (grant_hit),
+    .grant_sel            (grant_sel),
+    .gnt_valid            (gnt_valid),
+    .gnt_domain           (gnt_domain),
+    .gnt_class            (gnt_class),
+    .gnt_flush            (gnt_flush),
+    .dom_contained        (dom_contained),
+    .queue_credit_blocked (queue_credit_blocked)
   );
 
   ntb_egress_credit #(.DOMAINS(DOMAINS)) u_credit (
@@ -127,9 +121,9 @@ module tb_ntb_queue;
     logic [127:0] hdr;
     logic [7:0]   first;
     logic [3:0]   beats;
-    logic         pool;
     logic [7:0]   route;
     int           seq;
+    int           departures;   // posted departures of its domain when it arrived
   } tlp_t;
 
   typedef struct {
@@ -145,11 +139,13 @@ module tb_ntb_queue;
   tlp_t     model_queue[QUEUES][$];
   int       queued[QUEUES];
   posted_t  posted[DOMAINS][$];
+  int       posted_departures[DOMAINS];
   tlp_t     requests[$];
   int       free_entries[$];
   release_t releases[$];
   int       hdr_level[QUEUES];
   int       data_level[QUEUES];
+  int       hdr_budget[QUEUES];   // header credits still to send, or -1 for no limit
 
   int errors;
   int cycle;
@@ -188,12 +184,24 @@ module tb_ntb_queue;
   int cover_buffer_bypass;
   int cover_buffer_used;
   int cover_blocked;
+  int cover_epoch_enqueue;
+  int cover_aged_refill;
+  int order_checks;
+  int order_misses;
 
   task automatic check(input logic ok, input string what);
     if (!ok) begin
       errors++;
       $error("%0t cycle %0d: %s", $time, cycle, what);
     end
+  endtask
+
+  // A wrong ordering bit repeats in every cycle that the head waits, so only the first ones are shown.
+  task automatic order_miss(input string what);
+    errors++;
+    order_misses++;
+    if (order_misses <= 10)
+      $error("%0t cycle %0d: %s", $time, cycle, what);
   endtask
 
   function automatic logic [15:0] pick_id();
@@ -209,9 +217,9 @@ module tb_ntb_queue;
     tlp.hdr = {$urandom, $urandom, $urandom, $urandom};
     tlp.hdr[63:48] = pick_id();
     tlp.first = 8'($urandom_range(255));
-    tlp.pool = 1'($urandom_range(1));
     tlp.route = 8'($urandom_range(255));
     tlp.seq = 0;
+    tlp.departures = 0;
     case (class_code)
       0: tlp.beats = 4'($urandom_range(8, 1));
       1: tlp.beats = 4'd0;
@@ -226,9 +234,12 @@ module tb_ntb_queue;
       queued[q] = 0;
       hdr_level[q] = 0;
       data_level[q] = 0;
+      hdr_budget[q] = -1;
     end
-    for (int d = 0; d < DOMAINS; d++)
+    for (int d = 0; d < DOMAINS; d++) begin
       posted[d].delete();
+      posted_departures[d] = 0;
+    end
     releases.delete();
     free_entries.delete();
     for (int e = 0; e < 256; e++)
@@ -269,7 +280,6 @@ module tb_ntb_queue;
           check(gnt_entry == tlp.entry, $sformatf("queue %0d entry %0d, expected %0d", q, gnt_entry, tlp.entry));
           check(gnt_hdr == tlp.hdr, $sformatf("queue %0d entry %0d header differs", q, tlp.entry));
           check(gnt_beats == tlp.beats, $sformatf("queue %0d beats %0d, expected %0d", q, gnt_beats, tlp.beats));
-          check(gnt_pool == tlp.pool, $sformatf("queue %0d pool flag differs", q));
           check(gnt_first_slot == (q % 3 == 1 ? 8'd0 : tlp.first), $sformatf("queue %0d first slot differs", q));
           check(gnt_route == (q % 3 == 2 ? 8'd0 : tlp.route), $sformatf("queue %0d route differs", q));
 
@@ -316,6 +326,12 @@ module tb_ntb_queue;
       // this cycle's grant
       pending_grant = granted >= 0;
       pending_queue = granted;
+      if (granted >= 0 && granted % 3 == 0) begin
+        if (enq_valid && enq_class != CLASS_P && int'(enq_domain) == granted / 3
+            && posted_departures[granted / 3] % 256 == 255)
+          cover_epoch_enqueue++;
+        posted_departures[granted / 3]++;
+      end
       if (granted >= 0) begin
         check(tx_grant_ready, "grant while tx_grant_ready is low");
         check(queued[granted] > 0, $sformatf("grant of queue %0d with nothing queued", granted));
@@ -340,13 +356,51 @@ module tb_ntb_queue;
         tlp.hdr = enq_hdr;
         tlp.first = enq_first_slot;
         tlp.beats = enq_beats;
-        tlp.pool = enq_pool;
         tlp.route = enq_route;
         tlp.seq = ++seq_counter;
+        tlp.departures = posted_departures[enq_domain];
         model_queue[tlp.queue].push_back(tlp);
         queued[tlp.queue]++;
         if (enq_class == CLASS_P)
           posted[enq_domain].push_back('{tlp.seq, enq_hdr[63:48]});
+      end
+
+      // ordering of every request and completion head in the next cycle
+      for (int q = 0; q < QUEUES; q++) begin
+        if (q % 3 != 0 && head_valid_next[q] && !dom_contained[q / 3]) begin
+          logic [7:0] entry;
+          int         found;
+          int         earlier;
+          logic       exempt;
+          if (u_queue.load_refill[q])
+            entry = u_queue.load_entry;
+          else if (u_queue.load_direct[q])
+            entry = enq_entry;
+          else
+            entry = u_queue.head_entry[q];
+          found = -1;
+          for (int k = 0; k < model_queue[q].size(); k++)
+            if (model_queue[q][k].entry == entry)
+              found = k;
+          if (found < 0) begin
+            check(1'b0, $sformatf("next head of queue %0d is entry %0d, which is not queued", q, entry));
+          end else begin
+            earlier = 0;
+            for (int k = 0; k < posted[q / 3].size(); k++)
+              if (posted[q / 3][k].seq < model_queue[q][found].seq)
+                earlier++;
+            exempt = model_queue[q][found].hdr[18] || (q % 3 == 2 && model_queue[q][found].hdr[13]);
+            order_checks++;
+            if (u_queue.load_refill[q] && posted_departures[q / 3] - model_queue[q][found].departures >= 768)
+              cover_aged_refill++;
+            if (earlier == 0 && order_ok_next[q] !== 1'b1)
+              order_miss($sformatf("queue %0d seq %0d held with no earlier posted TLP queued",
+                                   q, model_queue[q][found].seq));
+            if (earlier > 0 && !exempt && order_ok_next[q] !== 1'b0)
+              order_miss($sformatf("queue %0d seq %0d free with %0d earlier posted TLPs queued",
+                                   q, model_queue[q][found].seq, earlier));
+          end
+        end
       end
 
       // credits that reach the counters
@@ -371,7 +425,7 @@ module tb_ntb_queue;
         cover_buffer_bypass++;
       if (u_queue.buffer_load)
         cover_buffer_used++;
-      if (|dom_credit_blocked)
+      if (|queue_credit_blocked)
         cover_blocked++;
     end
   end
@@ -406,7 +460,6 @@ module tb_ntb_queue;
       enq_hdr = tlp.hdr;
       enq_first_slot = tlp.first;
       enq_beats = tlp.beats;
-      enq_pool = tlp.pool;
       enq_route = tlp.route;
       since_enq = 0;
     end
@@ -436,7 +489,8 @@ module tb_ntb_queue;
     // egress credits within the counters' range, to queues that are not withheld
     allowed.delete();
     for (int q = 0; q < QUEUES; q++)
-      if (!withhold[q] && (hdr_level[q] < 200 || data_level[q] < 900))
+      if (!withhold[q] && (hdr_budget[q] < 0 || (hdr_budget[q] > 0 && tx_crd_active))
+          && (hdr_level[q] < 200 || data_level[q] < 900))
         allowed.push_back(q);
     send = allowed.size() > 0 && int'($urandom_range(99)) < credit_percent;
     queue = send ? allowed[$urandom_range(allowed.size() - 1)] : 0;
@@ -445,6 +499,11 @@ module tb_ntb_queue;
     tx_crd_class = 2'(queue % 3);
     tx_crd_hdr = hdr_level[queue] < 200 ? 8'($urandom_range(4, 1)) : 8'd0;
     tx_crd_data = queue % 3 != 1 && data_level[queue] < 900 ? 9'($urandom_range(24, 1)) : 9'd0;
+    if (send && hdr_budget[queue] >= 0) begin
+      if (int'(tx_crd_hdr) > hdr_budget[queue])
+        tx_crd_hdr = 8'(hdr_budget[queue]);
+      hdr_budget[queue] -= int'(tx_crd_hdr);
+    end
   endtask
 
   task automatic step(input int count);
@@ -545,7 +604,7 @@ module tb_ntb_queue;
     check((last_grant_queue == 3 * domain + class_code) == may_pass,
           $sformatf("%s: passed the posted write %0b, expected %0b", name, last_grant_queue == 3 * domain + class_code,
                     may_pass));
-    check(dom_credit_blocked[domain], $sformatf("%s: waiting posted head not reported as credit blocked", name));
+    check(queue_credit_blocked[3 * domain], $sformatf("%s: waiting posted head not reported as credit blocked", name));
     drain(name);
   endtask
 
@@ -625,6 +684,151 @@ module tb_ntb_queue;
     end
     check(queued[3 * domain + 1] == 0, "read never became eligible after 601 posted departures");
     drain("counter range");
+  endtask
+
+  // POSTED DEPARTURES PAST A WAITING ENTRY
+  // A request or completion waits for its own credits while posted writes of its domain, all of
+  // them later than it, pass it and leave. Twenty more writes then wait for credits, and the entry
+  // must leave as soon as its own credits come. With a front entry ahead of it, which passes the
+  // writes on IDO or RO, the entry waits in the list and reaches the head through a refill.
+  task automatic posted_past_waiting(input int class_code, input logic behind, input int departures);
+    int    domain;
+    int    queue;
+    int    waited;
+    string name;
+    domain = 2;
+    queue = 3 * domain + class_code;
+    name = $sformatf("%s %s, %0d posted departures", class_code == 1 ? "request" : "completion",
+                     behind ? "behind another" : "at the head", departures);
+    reset_for(16);
+    ready_mode = 2;
+    random_percent = 0;
+    credit_percent = 100;
+    withhold = '1;
+    withhold[3 * domain] = 1'b0;
+    hdr_budget[3 * domain] = departures;
+    if (behind)
+      enqueue(domain, class_code, 16'h3412, class_code == 1, class_code == 2);
+    enqueue(domain, class_code, 16'h0203, 1'b0, 1'b0);
+    for (int k = 0; k < departures + 20; k++) begin
+      tlp_t tlp;
+      tlp = make_tlp(domain, 0);
+      tlp.hdr[63:48] = 16'h0100;
+      tlp.beats = 4'd1;
+      requests.push_back(tlp);
+    end
+
+    waited = 0;
+    while ((requests.size() > 0 || queued[3 * domain] > 20) && waited < 10 * departures) begin
+      step(1);
+      waited++;
+    end
+    step(20);
+    check(requests.size() == 0 && queued[3 * domain] == 20,
+          $sformatf("%s: %0d posted writes wait, expected 20", name, queued[3 * domain] + requests.size()));
+    check(hdr_level[3 * domain] == 0, $sformatf("%s: %0d posted header credits left", name, hdr_level[3 * domain]));
+    check(queued[queue] == (behind ? 2 : 1), $sformatf("%s: entry left without credits", name));
+
+    withhold[queue] = 1'b0;
+    waited = 0;
+    while (queued[queue] > 0 && waited < 100) begin
+      step(1);
+      waited++;
+    end
+    check(queued[queue] == 0, $sformatf("%s: entry still held %0d cycles after its credits", name, waited));
+    check(queued[3 * domain] == 20, $sformatf("%s: posted writes left without credits", name));
+    hdr_budget[3 * domain] = -1;
+    drain(name);
+  endtask
+
+  // A request aged two epochs is granted while a younger one behind it, one epoch old, still has
+  // ten earlier posted writes waiting. The younger one must keep waiting for them.
+  task automatic younger_behind_aged();
+    int domain;
+    int waited;
+    domain = 3;
+    reset_for(16);
+    ready_mode = 2;
+    random_percent = 0;
+    credit_percent = 100;
+    withhold = '1;
+    withhold[3 * domain] = 1'b0;
+    hdr_budget[3 * domain] = 300;
+    enqueue(domain, 1, 16'h0203, 1'b0, 1'b0);
+    for (int k = 0; k < 540; k++) begin
+      tlp_t tlp;
+      tlp = make_tlp(domain, 0);
+      tlp.beats = 4'd1;
+      requests.push_back(tlp);
+    end
+    enqueue(domain, 1, 16'h0203, 1'b0, 1'b0);
+    waited = 0;
+    while ((requests.size() > 0 || queued[3 * domain] > 240) && waited < 5000) begin
+      step(1);
+      waited++;
+    end
+    step(20);
+    check(queued[3 * domain] == 240, $sformatf("younger behind aged: %0d posted writes wait, expected 240",
+                                               queued[3 * domain]));
+
+    hdr_budget[3 * domain] = 230;
+    waited = 0;
+    while (queued[3 * domain] > 10 && waited < 2000) begin
+      step(1);
+      waited++;
+    end
+    step(20);
+    check(queued[3 * domain] == 10, $sformatf("younger behind aged: %0d posted writes wait, expected 10",
+                                              queued[3 * domain]));
+
+    withhold[3 * domain + 1] = 1'b0;
+    step(100);
+    check(queued[3 * domain + 1] == 1, $sformatf("younger behind aged: %0d requests left, expected 1",
+                                                 2 - queued[3 * domain + 1]));
+    hdr_budget[3 * domain] = -1;
+    drain("younger behind aged");
+  endtask
+
+  // ENQUEUES AT AN EPOCH END
+  // Mixed traffic on one domain, with request and completion credits held back in turns so that a
+  // queue holds entries of several epochs. It runs until a request or completion has arrived in the
+  // cycle of a 256th posted departure.
+  task automatic epoch_enqueue_mix();
+    int domain;
+    int hits;
+    int chunks;
+    int waited;
+    domain = 4;
+    reset_for(16);
+    ready_mode = 1;
+    ready_percent = 70;
+    random_percent = 0;
+    credit_percent = 100;
+    hits = cover_epoch_enqueue;
+    chunks = 0;
+    while ((cover_epoch_enqueue == hits || chunks < 12) && chunks < 60) begin
+      withhold = '1;
+      withhold[3 * domain] = 1'b0;
+      withhold[3 * domain + 1] = 1'(chunks % 6 < 4);
+      withhold[3 * domain + 2] = 1'(chunks % 6 >= 2);
+      for (int k = 0; k < 256; k++) begin
+        tlp_t tlp;
+        int   class_code;
+        class_code = $urandom_range(9) < 8 ? 0 : $urandom_range(2, 1);
+        tlp = make_tlp(domain, class_code);
+        if (class_code == 0)
+          tlp.beats = 4'd1;
+        requests.push_back(tlp);
+      end
+      waited = 0;
+      while (requests.size() > 0 && waited < 5000) begin
+        step(1);
+        waited++;
+      end
+      chunks++;
+    end
+    check(cover_epoch_enqueue > hits, "epoch mix: no request or completion arrived at an epoch end");
+    drain("epoch mix");
   endtask
 
   // CONTAINMENT
@@ -819,7 +1023,6 @@ module tb_ntb_queue;
     enq_hdr = '0;
     enq_first_slot = 8'd0;
     enq_beats = 4'd0;
-    enq_pool = 1'b0;
     enq_route = 8'd0;
     tx_crd_valid = 1'b0;
     tx_crd_domain = 4'd0;
@@ -834,6 +1037,10 @@ module tb_ntb_queue;
     cover_buffer_bypass = 0;
     cover_buffer_used = 0;
     cover_blocked = 0;
+    cover_epoch_enqueue = 0;
+    cover_aged_refill = 0;
+    order_checks = 0;
+    order_misses = 0;
     model_reset();
 
     // basic enqueue, grant and refill on every class of one domain
@@ -859,6 +1066,19 @@ module tb_ntb_queue;
     ordering_case("plain completion", 2, 16'h0100, 16'h0203, 1'b0, 1'b0, 1'b0);
 
     counter_range();
+    for (int departures = 500; departures < 512; departures++)
+      posted_past_waiting(1, 1'b0, departures);
+    posted_past_waiting(1, 1'b0, 1012);
+    posted_past_waiting(1, 1'b0, 2040);
+    posted_past_waiting(1, 1'b1, 500);
+    posted_past_waiting(1, 1'b1, 511);
+    posted_past_waiting(1, 1'b1, 1012);
+    posted_past_waiting(2, 1'b0, 505);
+    posted_past_waiting(2, 1'b0, 1012);
+    posted_past_waiting(2, 1'b1, 511);
+    posted_past_waiting(2, 1'b1, 1012);
+    younger_behind_aged();
+    epoch_enqueue_mix();
     containment();
 
     tail_bypass();
@@ -887,6 +1107,10 @@ module tb_ntb_queue;
              cover_head_patch_grant, cover_refill_data_patch, cover_refill_read_patch, cover_collision);
     $display("rules: direct loads %0d, write buffer used %0d, buffer read %0d, credit blocked cycles %0d",
              cover_direct, cover_buffer_used, cover_buffer_bypass, cover_blocked);
+    $display("ordering: %0d head cycles checked, %0d wrong", order_checks, order_misses);
+    $display("ordering: %0d enqueues at an epoch end, %0d refills after 768 posted departures", cover_epoch_enqueue,
+             cover_aged_refill);
+    check(cover_aged_refill > 0, "no entry was refilled after 768 posted departures");
     check(cover_head_patch_grant > 0, "no grant met the head's next-field forward");
     check(cover_refill_data_patch > 0, "no refill data took a next field");
     check(cover_refill_read_patch > 0, "no refill read took a next field");

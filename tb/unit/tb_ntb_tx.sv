@@ -14,7 +14,6 @@ module tb_ntb_tx;
   logic [127:0]              gnt_hdr;
   logic [7:0]                gnt_first_slot;
   logic [3:0]                gnt_beats;
-  logic                      gnt_pool;
   logic [7:0]                gnt_route;
   logic                      tx_grant_ready;
   logic                      rd_valid;
@@ -25,7 +24,6 @@ module tb_ntb_tx;
   logic [3:0]                rel_domain;
   logic [1:0]                rel_class;
   logic [3:0]                rel_beats;
-  logic                      rel_pool;
   logic                      entry_release;
   logic [7:0]                entry_release_id;
   logic [2*DOMAINS-1:0][5:0] win_size_log2;
@@ -73,7 +71,6 @@ module tb_ntb_tx;
     logic [3:0]   domain;
     logic [1:0]   class_code;
     logic [3:0]   beats;
-    logic         pool;
     logic [7:0]   entry;
     int           reads_before;      // reads of every earlier TLP and this one
   } release_t;
@@ -178,7 +175,6 @@ module tb_ntb_tx;
         gnt_hdr <= hdr;
         gnt_first_slot <= beats != 0 ? 8'(slots[0]) : 8'($urandom);
         gnt_beats <= beats;
-        gnt_pool <= 1'($urandom);
         gnt_route <= route;
         tlps_granted++;
 
@@ -214,7 +210,6 @@ module tb_ntb_tx;
       release_item.domain = gnt_domain;
       release_item.class_code = gnt_class;
       release_item.beats = gnt_beats;
-      release_item.pool = gnt_pool;
       release_item.entry = gnt_entry;
       release_item.reads_before = (expected_releases.size() == 0 ? reads_done : expected_releases[$].reads_before)
                                   + int'(gnt_beats);
@@ -238,7 +233,7 @@ module tb_ntb_tx;
         if (expected_releases.size() != 0) begin
           release_item = expected_releases.pop_front();
           check(rel_domain == release_item.domain && rel_class == release_item.class_code
-                && rel_beats == release_item.beats && rel_pool == release_item.pool
+                && rel_beats == release_item.beats
                 && entry_release_id == release_item.entry, "release fields differ");
           check(reads_done == release_item.reads_before, $sformatf("release after %0d reads, expected %0d",
                 reads_done, release_item.reads_before));
