@@ -13,6 +13,45 @@ package ntb_ref_model;
 
   typedef logic [511:0] beat_t;
 
+  // LANDING POOLS AND RESET QUOTAS
+  // Kept apart from the RTL package, so that a change there cannot move what the bench checks.
+  localparam int POOL_HEADERS_P = 16;
+  localparam int POOL_HEADERS_NP = 16;
+  localparam int POOL_HEADERS_CPL = 16;
+  localparam int POOL_SLOTS_P = 60;
+  localparam int POOL_SLOTS_NP = 8;
+  localparam int POOL_SLOTS_CPL = 60;
+  localparam int POOL_HEADERS_TOTAL = POOL_HEADERS_P + POOL_HEADERS_NP + POOL_HEADERS_CPL;
+  localparam int POOL_SLOTS_TOTAL = POOL_SLOTS_P + POOL_SLOTS_NP + POOL_SLOTS_CPL;
+
+  function automatic int pool_headers(input int c);
+    if (c == CLASS_NP)
+      return POOL_HEADERS_NP;
+    return (c == CLASS_P) ? POOL_HEADERS_P : POOL_HEADERS_CPL;
+  endfunction
+
+  function automatic int pool_slots(input int c);
+    if (c == CLASS_NP)
+      return POOL_SLOTS_NP;
+    return (c == CLASS_P) ? POOL_SLOTS_P : POOL_SLOTS_CPL;
+  endfunction
+
+  function automatic int reset_header_quota();
+    return (ENTRIES - POOL_HEADERS_TOTAL) / (3 * DOMAINS);
+  endfunction
+
+  function automatic int reset_data_quota(input int c);
+    if (c == CLASS_NP)
+      return 0;
+    return (SLOTS - POOL_SLOTS_TOTAL) / (2 * DOMAINS);
+  endfunction
+
+  // A queue's charges beyond its quota sit in the pool. Admission fills the quota first and a departure
+  // empties the pool first, so this holds whenever the quota has not changed.
+  function automatic int pool_share(input int charged, input int quota);
+    return (charged > quota) ? charged - quota : 0;
+  endfunction
+
   // HEADER BUILDERS
   function automatic logic [31:0] dword0(input logic [2:0] fmt, input logic [4:0] kind, input bit ido,
                                          input bit ro, input int length_dw);
@@ -210,8 +249,8 @@ package ntb_ref_model;
       for (int d = 0; d < DOMAINS; d++) begin
         contained[p][d] = 0;
         for (int c = 0; c < CLASSES; c++) begin
-          quota_hdr[p][d][c] = int'(hdr_quota_reset(DOMAINS));
-          quota_data[p][d][c] = int'(data_quota_reset(DOMAINS, 2'(c)));
+          quota_hdr[p][d][c] = reset_header_quota();
+          quota_data[p][d][c] = reset_data_quota(c);
           expected[p][d][c] = {};
         end
       end

@@ -11,6 +11,7 @@ module ntb_tb;
   localparam int READY_LATENCY = 8;
   localparam int READY_TO_EGRESS_LIMIT = 10;
   localparam longint WATCHDOG_CYCLES = 400000;
+  localparam int TURNAROUND_SLOTS = 64;
 
   // CLOCKS, RESETS AND TEST PINS
   real period_ns;
@@ -218,6 +219,11 @@ module ntb_tb;
   int tl_hdr[PORTS][CLASSES];
   int tl_data[PORTS][CLASSES];
   bit tl_active[PORTS];
+  int tl_turnaround;                                    // cycles from a return on crd to its use
+  int tl_late_hdr[PORTS][CLASSES][TURNAROUND_SLOTS];
+  int tl_late_data[PORTS][CLASSES][TURNAROUND_SLOTS];
+  int tl_late_hdr_total[PORTS][CLASSES];
+  int tl_late_data_total[PORTS][CLASSES];
   int rx_gap_percent[PORTS];
   bit rx_bypass[PORTS];
 
@@ -501,8 +507,10 @@ module ntb_tb;
 
   // Transaction layer credit counters follow crd_active and never exceed the landing pools. The
   // outputs are not judged before the first reset has acted, since the design may start anywhere.
+  // Returned credits become usable tl_turnaround cycles after they appear, and count as held meanwhile.
   function automatic void take_credit_return(input int p);
     int c;
+    int slot;
     if (!reset_acted || crd_active[p] !== 1'b1) begin
       if (tl_active[p]) begin
         tl_active[p] = 0;
@@ -511,10 +519,28 @@ module ntb_tb;
       for (int k = 0; k < CLASSES; k++) begin
         tl_hdr[p][k] = 0;
         tl_data[p][k] = 0;
+        tl_late_hdr_total[p][k] = 0;
+        tl_late_data_total[p][k] = 0;
+        for (int i = 0; i < TURNAROUND_SLOTS; i++) begin
+          tl_late_hdr[p][k][i] = 0;
+          tl_late_data[p][k][i] = 0;
+        end
       end
       return;
     end
     tl_active[p] = 1;
+
+    // credits whose turnaround ends now
+    slot = int'(cycle % TURNAROUND_SLOTS);
+    for (int k = 0; k < CLASSES; k++) begin
+      tl_hdr[p][k] += tl_late_hdr[p][k][slot];
+      tl_data[p][k] += tl_late_data[p][k][slot];
+      tl_late_hdr_total[p][k] -= tl_late_hdr[p][k][slot];
+      tl_late_data_total[p][k] -= tl_late_data[p][k][slot];
+      tl_late_hdr[p][k][slot] = 0;
+      tl_late_data[p][k][slot] = 0;
+    end
+
     if (crd_valid[p] !== 1'b1)
       return;
     c = int'(crd_class[p]);
@@ -522,11 +548,20 @@ module ntb_tb;
       fail($sformatf("port %0d: credit return of class %0d", p, c));
       return;
     end
-    tl_hdr[p][c] += int'(crd_hdr[p]);
-    tl_data[p][c] += int'(crd_data[p]);
-    if (tl_hdr[p][c] > int'(pool_hdr(2'(c))) || tl_data[p][c] > int'(pool_data(2'(c))))
+    if (tl_turnaround == 0) begin
+      tl_hdr[p][c] += int'(crd_hdr[p]);
+      tl_data[p][c] += int'(crd_data[p]);
+    end else begin
+      slot = int'((cycle + longint'(tl_turnaround)) % TURNAROUND_SLOTS);
+      tl_late_hdr[p][c][slot] += int'(crd_hdr[p]);
+      tl_late_data[p][c][slot] += int'(crd_data[p]);
+      tl_late_hdr_total[p][c] += int'(crd_hdr[p]);
+      tl_late_data_total[p][c] += int'(crd_data[p]);
+    end
+    if (tl_hdr[p][c] + tl_late_hdr_total[p][c] > pool_headers(c)
+        || tl_data[p][c] + tl_late_data_total[p][c] > pool_slots(c))
       fail($sformatf("port %0d class %0d: %0d header and %0d data credits held, above the landing pool",
-                     p, c, tl_hdr[p][c], tl_data[p][c]));
+                     p, c, tl_hdr[p][c] + tl_late_hdr_total[p][c], tl_data[p][c] + tl_late_data_total[p][c]));
   endfunction
 
   function automatic void take_egress_credits(input int p, input int d, input logic [127:0] hdr);
@@ -1258,9 +1293,9 @@ module ntb_tb;
   function automatic void check_credits_at_rest(input string where);
     for (int p = 0; p < PORTS; p++)
       for (int c = 0; c < CLASSES; c++)
-        if (tl_hdr[p][c] != int'(pool_hdr(2'(c))) || tl_data[p][c] != int'(pool_data(2'(c))))
+        if (tl_hdr[p][c] != pool_headers(c) || tl_data[p][c] != pool_slots(c))
           fail($sformatf("%s: port %0d class %0d holds %0d header and %0d data credits, pool is %0d and %0d",
-                         where, p, c, tl_hdr[p][c], tl_data[p][c], pool_hdr(2'(c)), pool_data(2'(c))));
+                         where, p, c, tl_hdr[p][c], tl_data[p][c], pool_headers(c), pool_slots(c)));
   endfunction
 
   task automatic check_discard_counters(input int p);
@@ -1321,9 +1356,14 @@ module ntb_tb;
   int feed_hot_domain;
   bit feed_hot_reads;
   int feed_cold_domain;
+  int feed_long_class;                                  // 512-byte TLPs of this class, or -1
 
   function automatic tlp feed_tlp(input int p);
     int pick;
+    if (feed_long_class == CLASS_P)
+      return make_write(p, int'($urandom % DOMAINS), int'($urandom % 2), int'($urandom % 4), 128);
+    if (feed_long_class == CLASS_CPL)
+      return make_completion(p, int'($urandom % DOMAINS), int'($urandom % 4), 128);
     pick = int'($urandom % 100);
     if (feed_hot_percent > 0 && pick < feed_hot_percent && feed_hot_reads)
       return make_read(p, feed_hot_domain, 1, int'($urandom % 4), 16);
@@ -1521,6 +1561,117 @@ module ntb_tb;
     wait_port_drained(0, 2000);
   endtask
 
+  // LATER WRITES PAST A WAITING REQUEST
+  // Domain 0 of every port gets egress credits only from the test.
+  localparam int LATE_DOMAIN = 0;
+  localparam int LATE_WAIT_LIMIT = 50;
+  int late_wait_max;
+
+  // Waits until a TLP of the queue leaves, and returns the cycles waited or -1.
+  task automatic wait_departure(input int p, input int d, input int c, input int limit, output int waited);
+    int queued;
+    queued = model.expected[p][d][c].size();
+    waited = 0;
+    while (model.expected[p][d][c].size() == queued) begin
+      if (waited >= limit) begin
+        waited = -1;
+        return;
+      end
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  // A read (kind 0), two reads (kind 1) or a completion without RO (kind 2) waits for its own credits
+  // while `count` later writes of its domain cross rx and leave. Twenty more writes then wait without
+  // posted credits, and nothing that arrived before the held TLPs is left, so each must leave soon after
+  // its credit.
+  task automatic late_writes(input int p, input int kind, input int count);
+    string what;
+    int d;
+    int c;
+    int held;
+    int sent;
+    int batch;
+    int guard;
+    int waited;
+    int given;
+    d = LATE_DOMAIN;
+    c = (kind == 2) ? CLASS_CPL : CLASS_NP;
+    held = (kind == 1) ? 2 : 1;
+    what = (kind == 0) ? "read" : (kind == 1) ? "queued read" : "completion";
+    if (kind == 2)
+      send(make_completion(p, d, 1, 16));
+    else
+      for (int i = 0; i < held; i++)
+        send(make_read(p, d, i, i, 16));
+
+    // batches stay within the switch core's 255 outstanding header credits
+    sent = 0;
+    while (sent < count) begin
+      batch = (count - sent > 200) ? 200 : count - sent;
+      for (int i = 0; i < batch; i++)
+        send(make_write(p, d, i % 2, (sent + i) % 4, 16));
+      give_credit(p, d, CLASS_P, batch, batch);
+      guard = 0;
+      while (rx_queue[p].size() != 0 || rx_current[p] != null || model.expected[p][d][CLASS_P].size() != 0) begin
+        @(negedge clk);
+        guard++;
+        if (guard > 3000) begin
+          fail($sformatf("port %0d: posted TLPs behind a held %s did not leave", p, what));
+          break;
+        end
+      end
+      sent += batch;
+    end
+
+    for (int i = 0; i < 20; i++)
+      send(make_write(p, d, i % 2, i % 4, 16));
+    wait_ingress_empty(p);
+    wait_cycles(60);
+    if (model.expected[p][d][c].size() != held)
+      fail($sformatf("port %0d: a %s left without egress credits", p, what));
+
+    given = 0;
+    while (given < held) begin
+      give_credit(p, d, c, 1, (kind == 2) ? 1 : 0);
+      given++;
+      wait_departure(p, d, c, LATE_WAIT_LIMIT, waited);
+      if (waited < 0) begin
+        fail($sformatf("port %0d: %s %0d did not leave within %0d cycles of its credit, with %0d later writes gone",
+                       p, what, given, LATE_WAIT_LIMIT, count));
+        break;
+      end
+      if (waited > late_wait_max)
+        late_wait_max = waited;
+      wait_cycles(20);
+    end
+
+    // the writes that wait go, and any held TLP after them
+    give_credit(p, d, CLASS_P, 20, 20);
+    if (given < held)
+      give_credit(p, d, c, held - given, (kind == 2) ? held - given : 0);
+    wait_port_drained(p, 2000);
+  endtask
+
+  // The held TLPs see from 500 to 511 departures past them, and 1,023 on one port, while 20 writes wait.
+  task automatic late_writes_sweep();
+    int counts[PORTS] = '{500, 505, 511, 1023};
+    for (int p = 0; p < PORTS; p++)
+      set_timeout(p, 16'hFFFF);
+    late_wait_max = 0;
+    for (int kind = 0; kind < 3; kind++)
+      fork
+        late_writes(0, kind, counts[kind % PORTS]);
+        late_writes(1, kind, counts[(kind + 1) % PORTS]);
+        late_writes(2, kind, counts[(kind + 2) % PORTS]);
+        late_writes(3, kind, counts[(kind + 3) % PORTS]);
+      join
+    for (int p = 0; p < PORTS; p++)
+      set_timeout(p, 4096);
+    $display("FIGURE late_writes_wait_cycles %0d", late_wait_max);
+  endtask
+
   task automatic test_ordering();
     tlp read;
     full_configuration();
@@ -1600,6 +1751,9 @@ module ntb_tb;
     give_credit(0, 3, CLASS_NP, 1, 0);
     wait_port_drained(0, 200);
     set_timeout(0, 4096);
+
+    // reads and completions held while posted TLPs that came after them leave past a wrap of the count
+    late_writes_sweep();
 
     // IDO reads against the requester hash: IDs that fold to the same value wait
     for (int k = 0; k < 4; k++) begin
@@ -1683,15 +1837,32 @@ module ntb_tb;
     end
   endfunction
 
-  // A TLP of a held queue goes to its quota while the quota has room, else to the landing pool.
+  // A held queue's header and data charges beyond its quota sit in the landing pool of its class.
+  function automatic void move_charge(input int p, input int d, input int c, input int headers, input int beats,
+                                      input int account);
+    pool_used_hdr[c] -= pool_share(used_hdr[account], model.quota_hdr[p][d][c]);
+    pool_used_data[c] -= pool_share(used_data[account], model.quota_data[p][d][c]);
+    used_hdr[account] += headers;
+    used_data[account] += beats;
+    pool_used_hdr[c] += pool_share(used_hdr[account], model.quota_hdr[p][d][c]);
+    pool_used_data[c] += pool_share(used_data[account], model.quota_data[p][d][c]);
+  endfunction
+
   function automatic void predict_charge(input int p, input int d, input int c, input int beats, input int account);
-    if (used_hdr[account] < model.quota_hdr[p][d][c] && used_data[account] + beats <= model.quota_data[p][d][c]) begin
-      used_hdr[account]++;
-      used_data[account] += beats;
-    end else begin
-      pool_used_hdr[c]++;
-      pool_used_data[c] += beats;
-    end
+    move_charge(p, d, c, 1, beats, account);
+  endfunction
+
+  function automatic void predict_departure(input int p, input int d, input int c, input int beats,
+                                            input int account);
+    move_charge(p, d, c, -1, -beats, account);
+  endfunction
+
+  function automatic void check_posted_split(input int p, input string what);
+    if (tl_hdr[p][CLASS_P] != POOL_HEADERS_P - pool_used_hdr[CLASS_P]
+        || tl_data[p][CLASS_P] != POOL_SLOTS_P - pool_used_data[CLASS_P])
+      fail($sformatf("%s: %0d header and %0d data posted credits held, expected %0d and %0d", what,
+                     tl_hdr[p][CLASS_P], tl_data[p][CLASS_P], POOL_HEADERS_P - pool_used_hdr[CLASS_P],
+                     POOL_SLOTS_P - pool_used_data[CLASS_P]));
   endfunction
 
   task automatic test_quota();
@@ -1704,10 +1875,10 @@ module ntb_tb;
 
     // reset quotas
     for (int c = 0; c < CLASSES; c++) begin
-      cfg_expect(quota_reg(1, 0, c), {7'h0, data_quota_reset(DOMAINS, 2'(c)), 8'h0, hdr_quota_reset(DOMAINS)},
+      cfg_expect(quota_reg(1, 0, c), {7'h0, 9'(reset_data_quota(c)), 8'h0, 8'(reset_header_quota())},
                  32'h01FF_00FF);
       cfg_expect(quota_reg(1, DOMAINS - 1, c),
-                 {7'h0, data_quota_reset(DOMAINS, 2'(c)), 8'h0, hdr_quota_reset(DOMAINS)}, 32'h01FF_00FF);
+                 {7'h0, 9'(reset_data_quota(c)), 8'h0, 8'(reset_header_quota())}, 32'h01FF_00FF);
     end
 
     // a domain without egress credits fills its quotas and then the pools
@@ -1732,11 +1903,11 @@ module ntb_tb;
     first_cycle = cycle - guard;
     wait_cycles(60);
     for (int c = 0; c < CLASSES; c++)
-      if (tl_hdr[1][c] != int'(pool_hdr(2'(c))) - pool_used_hdr[c]
-          || tl_data[1][c] != int'(pool_data(2'(c))) - pool_used_data[c])
+      if (tl_hdr[1][c] != pool_headers(c) - pool_used_hdr[c]
+          || tl_data[1][c] != pool_slots(c) - pool_used_data[c])
         fail($sformatf("class %0d: %0d header and %0d data credits held, expected %0d and %0d", c, tl_hdr[1][c],
-                       tl_data[1][c], int'(pool_hdr(2'(c))) - pool_used_hdr[c],
-                       int'(pool_data(2'(c))) - pool_used_data[c]));
+                       tl_data[1][c], pool_headers(c) - pool_used_hdr[c],
+                       pool_slots(c) - pool_used_data[c]));
 
     // another domain's traffic waits at the transaction layer, then flows
     for (int i = 0; i < 30; i++)
@@ -1827,7 +1998,7 @@ module ntb_tb;
 
     // a lowered and a raised quota move the split between quota and pool
     set_quota(3, 4, CLASS_P, 1, 1);
-    set_quota(3, 5, CLASS_P, 8, 16);
+    set_quota(3, 5, CLASS_P, 8, 15);
     clear_charges();
     for (int i = 0; i < 3; i++) begin
       send(make_write(3, 4, 0, 0, 16));
@@ -1838,10 +2009,14 @@ module ntb_tb;
       predict_charge(3, 5, CLASS_P, 1, 1);
     end
     wait_cycles(200);
-    if (tl_hdr[3][CLASS_P] != POOL_HDR_P - pool_used_hdr[0] || tl_data[3][CLASS_P] != POOL_DATA_P - pool_used_data[0])
-      fail($sformatf("changed quotas: %0d header and %0d data posted credits held, expected %0d and %0d",
-                     tl_hdr[3][CLASS_P], tl_data[3][CLASS_P], POOL_HDR_P - pool_used_hdr[0],
-                     POOL_DATA_P - pool_used_data[0]));
+    check_posted_split(3, "changed quotas");
+
+    // The first write of domain 4 took the quota. Its departure hands one of the two pool charges
+    // behind it to the quota, so those pool credits come back.
+    give_credit(3, 4, CLASS_P, 1, 1);
+    predict_departure(3, 4, CLASS_P, 1, 0);
+    wait_cycles(60);
+    check_posted_split(3, "after a quota-charged write left");
     ec_hold[3][4][CLASS_P] = 0;
     ec_hold[3][5][CLASS_P] = 0;
     give_credit(3, 4, CLASS_P, 8, 32);
@@ -1868,8 +2043,155 @@ module ntb_tb;
     ec_hold[0][0][CLASS_P] = 0;
     give_credit(0, 0, CLASS_P, 64, 400);
     wait_quiet();
-    set_quota(0, 0, CLASS_P, hdr_quota_reset(DOMAINS), data_quota_reset(DOMAINS, CLASS_P));
+    set_quota(0, 0, CLASS_P, reset_header_quota(), reset_data_quota(CLASS_P));
     check_credits_at_rest("after the full buffer");
+
+    contain_with_grants();
+  endtask
+
+  // COMPLETION STREAM
+  bit stream_on;
+  int stream_port;
+  int stream_domain;
+
+  // One-beat RO completions every 50 cycles. They may leave, or be flushed or discarded once their
+  // domain is contained, so the model takes them as optional.
+  task automatic completion_stream();
+    tlp t;
+    while (stream_on) begin
+      t = make_completion(stream_port, stream_domain, 0, 16, 16'h0, 0, 1);
+      t.optional = 1;
+      send(t);
+      wait_cycles(50);
+    end
+  endtask
+
+  localparam int STREAM_TIMEOUT = 100;
+  localparam int STREAM_ADMISSION = 8;                  // from the last beat on rx to a waiting head
+  localparam int STREAM_LIMIT = 2000;
+
+  // Domain 2 of port 3 has no posted credits and fills its quota and the posted pool, so domain 6's
+  // writes wait at the transaction layer. Grants of domain 2's completions must not put off its
+  // containment, which frees the pool for domain 6.
+  task automatic contain_with_grants();
+    tlp first;
+    logic [31:0] status;
+    logic [31:0] value;
+    longint poll_start;
+    longint poll_cycles;
+    longint contained_at;
+    int dropped_earlier;
+    int dropped;
+    longint extra;
+    set_timeout(3, STREAM_TIMEOUT);
+    rx_bypass[3] = 1;
+    first = make_write(3, 2, 0, 0, 16);
+    send(first);
+    for (int i = 1; i < 24; i++)
+      send(make_write(3, 2, i % 2, i % 4, 16));
+    for (int i = 0; i < 4; i++)
+      send(make_write(3, 6, 0, i % 4, 16));
+    dropped_earlier = model.dropped_optional[3][DISCARD_NONE];
+    stream_port = 3;
+    stream_domain = 2;
+    stream_on = 1;
+    fork
+      completion_stream();
+    join_none
+    while (first.sent_cycle == 0)
+      @(negedge clk);
+
+    // poll the status until the domain is contained
+    do begin
+      poll_start = cycle;
+      cfg_read(port_reg(3, 2), status);
+      poll_cycles = cycle - poll_start;
+    end while (status[2] !== 1'b1 && cycle - first.sent_cycle < STREAM_LIMIT);
+    stream_on = 0;
+    contained_at = cycle - first.sent_cycle;
+    if (status[2] === 1'b1) begin
+      model.contained[3][2] = 1;
+      model.expected[3][2][CLASS_P] = {};
+      note($sformatf("domain 2 contained %0d cycles after its first write crossed, status read in %0d cycles",
+                     contained_at, poll_cycles));
+      $display("FIGURE containment_with_grants_cycles %0d", contained_at);
+      if (contained_at < STREAM_TIMEOUT || contained_at > STREAM_TIMEOUT + 8 + STREAM_ADMISSION + 2 * poll_cycles)
+        fail($sformatf("domain 2 contained %0d cycles after its first write crossed, timeout %0d", contained_at,
+                       STREAM_TIMEOUT));
+    end else begin
+      fail($sformatf("domain 2 not contained %0d cycles after its first write crossed, with its completions granted",
+                     contained_at));
+      give_credit(3, 2, CLASS_P, 24, 24);
+    end
+    wait_quiet();
+    check_credits_at_rest("after containment with completions granted");
+
+    // Completions that crossed just before the model saw the status may have been counted as discards.
+    dropped = model.dropped_optional[3][DISCARD_NONE] - dropped_earlier;
+    cfg_read(port_reg(3, 3 + DISCARD_CONTAINED), value);
+    extra = longint'(value) - model.discards[3][DISCARD_CONTAINED] - model.dropped_optional[3][DISCARD_CONTAINED];
+    if (extra < 0 || extra > dropped)
+      fail($sformatf("DISCARD_CONTAINED reads %0d with %0d completions of the stream not sent", value, dropped));
+    else
+      model.discards[3][DISCARD_CONTAINED] += extra;
+    check_discard_counters(3);
+
+    cfg_write(port_reg(3, 3), 32'h0004);
+    cfg_expect(port_reg(3, 2), 32'h0, 32'hFFFF);
+    model.contained[3][2] = 0;
+    set_timeout(3, 4096);
+    rx_bypass[3] = 0;
+    ec_hold[3][2][CLASS_P] = 0;
+    give_credit(3, 2, CLASS_P, 16, 64);
+  endtask
+
+  // CREDIT TURNAROUND
+  // The switch core holds 255 header and 1,023 data credits out for every domain and class.
+  function automatic void top_up_egress_credits();
+    for (int p = 0; p < PORTS; p++)
+      for (int d = 0; d < DOMAINS; d++)
+        for (int c = 0; c < CLASSES; c++)
+          give_credit(p, d, c, 255 - (ec_given_hdr[p][d][c] - ec_used_hdr[p][d][c]),
+                      1023 - (ec_given_data[p][d][c] - ec_used_data[p][d][c]));
+  endfunction
+
+  // Every port sends 512-byte TLPs of one class back to back to random domains, and the transaction
+  // layer uses each returned credit 24 cycles after it appears. Each port must move at least 0.99 beats
+  // a cycle in and out.
+  task automatic turnaround_rate(input int c, input string name);
+    real rate;
+    real lowest_in;
+    real lowest_out;
+    wait_cycles(60);
+    tl_turnaround = 24;
+    feed_long_class = c;
+    start_feeding(4'hF, 0, 8);
+    wait_cycles(400);
+    open_window();
+    wait_cycles(2500);
+    measuring = 0;
+    stop_feeding();
+    feed_long_class = -1;
+    lowest_in = 1.0;
+    lowest_out = 1.0;
+    for (int p = 0; p < PORTS; p++) begin
+      rate = real'(window_rx_beats[p]) / real'(window_cycles);
+      if (rate < lowest_in)
+        lowest_in = rate;
+      if (rate < 0.99)
+        fail($sformatf("%s: port %0d takes %0.3f beats a cycle", name, p, rate));
+      rate = real'(window_tx_beats[p]) / real'(window_cycles);
+      if (rate < lowest_out)
+        lowest_out = rate;
+      if (rate < 0.99)
+        fail($sformatf("%s: port %0d sends %0.3f beats a cycle", name, p, rate));
+    end
+    $display("FIGURE %s_ingress_beats_per_cycle %0.3f", name, lowest_in);
+    $display("FIGURE %s_egress_beats_per_cycle %0.3f", name, lowest_out);
+    wait_quiet();
+    tl_turnaround = 0;
+    wait_cycles(30);
+    check_credits_at_rest($sformatf("after the %s", name));
   endtask
 
   // CREDITS
@@ -1968,6 +2290,11 @@ module ntb_tb;
       wait_quiet();
       check_credits_at_rest("after traffic following both resets");
     end
+
+    // full rate with 512-byte TLPs at the longest credit turnaround
+    top_up_egress_credits();
+    turnaround_rate(CLASS_CPL, "completion_512");
+    turnaround_rate(CLASS_P, "write_512");
   endtask
 
   // CONFIG
@@ -1996,8 +2323,8 @@ module ntb_tb;
         cfg_expect(port_reg(p, k), 32'h0);
       cfg_expect(window_reg(p, 0, 2), 32'h0, 32'h100);
       cfg_expect(window_reg(p, WINDOWS - 1, 2), 32'h0, 32'h100);
-      cfg_expect(quota_reg(p, 3, CLASS_NP), {7'h0, data_quota_reset(DOMAINS, CLASS_NP), 8'h0,
-                                             hdr_quota_reset(DOMAINS)}, 32'h01FF_00FF);
+      cfg_expect(quota_reg(p, 3, CLASS_NP), {7'h0, 9'(reset_data_quota(CLASS_NP)), 8'h0,
+                                             8'(reset_header_quota())}, 32'h01FF_00FF);
     end
 
     // every register kind written and read back
@@ -2515,11 +2842,11 @@ module ntb_tb;
     int guard;
     int expected_hdr;
     int expected_data;
-    extra = int'(pool_hdr(CLASS_P)) / DOMAINS;
+    extra = pool_headers(CLASS_P) / DOMAINS;
     for (int p = 0; p < PORTS; p++)
       ready_force_low[p] = 1;
     wait_cycles(16);
-    for (int n = 0; n < int'(hdr_quota_reset(DOMAINS)) + extra; n++)
+    for (int n = 0; n < reset_header_quota() + extra; n++)
       for (int d = 0; d < DOMAINS; d++) begin
         int domain;
         domain = (d + round * 3) % DOMAINS;
@@ -2539,8 +2866,8 @@ module ntb_tb;
     wait_cycles(40);
     for (int p = 0; p < PORTS; p++)
       for (int c = 0; c < CLASSES; c++) begin
-        expected_hdr = int'(pool_hdr(2'(c))) - DOMAINS * extra;
-        expected_data = int'(pool_data(2'(c))) - (c == CLASS_NP ? 0 : DOMAINS * extra);
+        expected_hdr = pool_headers(c) - DOMAINS * extra;
+        expected_data = pool_slots(c) - (c == CLASS_NP ? 0 : DOMAINS * extra);
         if (tl_hdr[p][c] != expected_hdr || tl_data[p][c] != expected_data)
           fail($sformatf("round %0d port %0d class %0d: %0d header and %0d data credits held, expected %0d and %0d",
                          round, p, c, tl_hdr[p][c], tl_data[p][c], expected_hdr, expected_data));
@@ -2956,7 +3283,7 @@ module ntb_tb;
     give_credit(0, 0, CLASS_P, 38, 255);
     give_credit(0, 1, CLASS_P, 6, 12);
     wait_port_drained(0, 2000);
-    set_quota(0, 0, CLASS_P, 8, 11);
+    set_quota(0, 0, CLASS_P, reset_header_quota(), reset_data_quota(CLASS_P));
 
     // credits of every queue arrive in two parts and bind exactly
     for (int c = 0; c < CLASSES; c++) begin
@@ -3066,6 +3393,9 @@ module ntb_tb;
     case (name)
       "ordering": begin
         stall_queue(0, 3, CLASS_NP);
+        for (int p = 0; p < PORTS; p++)
+          for (int c = 0; c < CLASSES; c++)
+            stall_queue(p, LATE_DOMAIN, c);
         for (int p = 0; p < 2; p++)
           for (int d = 4; d < 8; d++) begin
             for (int c = 0; c < CLASSES; c++) begin
@@ -3084,6 +3414,7 @@ module ntb_tb;
         stall_queue(3, 4, CLASS_P);
         stall_queue(0, 0, CLASS_P);
         stall_queue(3, 5, CLASS_P);
+        stall_queue(3, 2, CLASS_P);
       end
       "credits": stall_queue(0, 5, CLASS_P);
       "uneven": begin
@@ -3171,6 +3502,9 @@ module ntb_tb;
     measuring = 0;
     window_cycles = 0;
     loop_reads = 0;
+    tl_turnaround = 0;
+    feed_long_class = -1;
+    stream_on = 0;
     ec_send_while_inactive = 0;
     measure_ready_latency = 0;
     ready_latency_max = 0;
@@ -3204,6 +3538,12 @@ module ntb_tb;
       for (int c = 0; c < CLASSES; c++) begin
         tl_hdr[p][c] = 0;
         tl_data[p][c] = 0;
+        tl_late_hdr_total[p][c] = 0;
+        tl_late_data_total[p][c] = 0;
+        for (int i = 0; i < TURNAROUND_SLOTS; i++) begin
+          tl_late_hdr[p][c][i] = 0;
+          tl_late_data[p][c][i] = 0;
+        end
       end
     end
     prepare(test_name);
