@@ -56,7 +56,8 @@ First review
        sees earlier posted TLPs forever and is never eligible.
      - high
      - Earlier posted TLPs remain only while the distance to the record is non-zero and within the
-       posted backlog.
+       posted backlog. Alone this compare still wraps, so entries are also aged by epochs of posted
+       departures (R17).
      - ``ordering`` (600 posted TLPs leave past a held read) passes. The message model with a counter
        range of 2 shows a read passing an earlier posted TLP, as planted.
    * - R4
@@ -73,8 +74,8 @@ First review
      - At 16 domains the even share was 16 slots, so a 2 KB write waited for the timeout and got a
        healthy domain contained.
      - high
-     - Max_Payload_Size is 512 bytes and a longer TLP is discarded at once. A TLP larger than its free
-       quota now lands in the pool (second review, case 1).
+     - Max_Payload_Size is 512 bytes and a longer TLP is discarded at once. The part of a TLP that its
+       free quota cannot hold lands in the pool (second review, case 1).
      - ``route`` (512-byte TLPs, and 516-, 528- and 576-byte TLPs discarded) and ``quota`` pass.
    * - R6
      - a core reset alone loses credits on both interfaces
@@ -192,8 +193,8 @@ Second review
 -------------
 
 A second review of the fixed plan worked six more cases. Every one of them held for the plan as it
-stood, and every one is fixed in the specification and the RTL. Every bench run named below passes
-(verification notes, Results).
+stood, and every one is fixed in the specification and the RTL. The runs are described in the
+verification notes (Results).
 
 .. list-table::
    :header-rows: 1
@@ -205,16 +206,23 @@ stood, and every one is fixed in the specification and the RTL. Every bench run 
    * - **Data quotas cannot fit.** The plan set no data quota below one largest TLP (8 slots), but at
        16 domains the even share of 256 slots is about 5, and 8 slots for each of 48 queues would need
        384 slots.
-     - Fixed. Each class has a landing pool (16 header entries, and 32, 8 and 32 slots). A TLP that
-       does not fit its quota lands in the pool, so quotas have no minimum and Max_Payload_Size stays
-       512 bytes.
+     - Fixed. Each class has a landing pool (16 header entries, and 60, 8 and 60 slots). The part of a
+       TLP that does not fit its quota lands in the pool, so quotas have no minimum and
+       Max_Payload_Size stays 512 bytes.
      - ``quota`` (quota and pool split predicted) and ``route`` (512-byte TLPs) pass.
    * - **The completion credit rule halves the rate.** Non-posted and completion credits were kept
        within the smallest free quota of the class, about 5 to 8 slots, while a credit round trip
-       takes over 10 cycles, so a stream of completions ran at half rate or less.
-     - Fixed. A TLP charged to its quota returns its credits at admission, and the pools are sized for
-       a 32-cycle round trip at one beat a cycle.
-     - ``workload`` passes at 2,342.8 Gb/s out and 2,342.7 Gb/s in. ``credits`` passes.
+       takes over 10 cycles, so every domain receiving 512-byte completions ran at half rate or less.
+     - Fixed. A TLP charges to its queue's quota what fits and the rest to the pool. The quota part's
+       credits return at admission, and a release returns the queue's pool charge first, so a pool
+       charge moves onto the quota as soon as the quota has room. A pool charge stays away for the
+       TLP's stay in the buffer as well as the loop, so the P and Cpl data pools are 60 slots. At one
+       beat a cycle the 32-cycle loop (7 cycles in the block, 25 at the transaction layer) holds 32
+       slots, and at 16 domains the pool half of each 512-byte TLP adds about 13 to 15 over a stay of
+       25 to 30 cycles, so about 45 to 47 of the 60 are in flight.
+     - ``credits`` (512-byte CplD, then MWr, to every domain with the transaction layer using each
+       credit 24 cycles after its return, at least 0.99 beats a cycle in and out), the unit bench
+       ``tb_ntb_port_rate`` (the same at 8 and 16 domains) and ``workload``.
    * - **One proxy bus for every destination host.** The proxy requester ID had one bus number, but
        each host numbers its own buses, so the proxy ID was wrong on every host but one.
      - Fixed. ``PROXY_BUS`` has one register for each destination domain, and the rewrite takes the
@@ -239,9 +247,53 @@ stood, and every one is fixed in the specification and the RTL. Every bench run 
    * - **A port-wide ``tx_ready`` stall contains healthy domains.** The timer counted any head waiting
        for a grant, so a switch core stall longer than the timeout contained every domain with
        traffic.
-     - Fixed. The containment timer counts only cycles in which the domain is blocked by its own
-       missing egress credits, and it holds while ``tx_ready`` is low.
+     - Fixed. Each queue's containment timer counts only cycles in which its head is blocked by
+       missing egress credits of its own domain and class, and it holds while ``tx_ready`` is low.
      - ``quota`` (a 5,000-cycle ``tx_ready`` stall contains no domain) passes.
+
+Later findings
+--------------
+
+Two faults of the RTL of release 1.1 are recorded here with their cases. Both are fixed in the
+specification and the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 24 6 22 30
+
+   * -
+     - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by, and result
+   * - R17
+     - posted distance compare wraps while a request waits
+     - An MRd waits at its head for NP credits while k posted TLPs of its domain (k from 500 to 511)
+       leave past its record and 20 more wait without P credits. The 9-bit distance is then 512 - k,
+       within the backlog, so later posted TLPs read as earlier ones and the read is held until its
+       domain is contained and flushed. An entry queued behind another request ages in the same way,
+       and so does a completion without RO or IDO.
+     - high
+     - Posted counts and records are 10 bits. Each non-posted and completion queue counts its entries
+       by the epoch of 256 posted departures in which they were enqueued. An entry enqueued two or
+       more epochs ago has no earlier posted TLP left, and for any other entry the 10-bit distance is
+       exact (plan, Ordering).
+     - ``ordering`` (a read at the head, a read queued behind another and a CplD without RO, each with
+       500 to 511 or 1,023 posted TLPs leaving past it and 20 more waiting) and the queue's unit bench
+       (``tb_ntb_queue``, the same cases at the queue's ports).
+   * - R18
+     - containment timer cleared by grants of another queue
+     - With ``CONTAIN_TIMEOUT`` at 100, domain x gets no P egress credits while a CplD with RO to x is
+       granted every 50 cycles. Each grant clears the domain's one timer, so x is never contained. Its
+       24 writes hold its header quota and the P header pool, and domain y's writes never cross
+       ``rx``.
+     - high
+     - A timer for each queue, cleared only by a grant of that queue or when its head stops waiting.
+       The domain is contained when any of its queues has waited the timeout. The timers hold while
+       ``tx_ready`` is low, so a port-wide stall contains no domain.
+     - The containment case of ``quota`` (x contained about 100 counted cycles after its posted head
+       began to wait, its TLPs flushed, the pool credits back and y's writes through).
 
 Open after sign-off
 -------------------

@@ -196,10 +196,10 @@ The transaction layer of each port must:
 - Strip TLP prefixes and digests, and send every TLP with the beat count that its header gives.
 - Keep Max_Payload_Size at 512 bytes or less, since a longer TLP is discarded as malformed.
 
-The initial credits are 16 header credits for each class, 32 data credits for posted and completion
-TLPs, and 8 for non-posted TLPs. They sustain the full rate while the transaction layer's own part of
-the credit round trip, from a return on ``crd{p}`` to the first beat that uses it, stays within about
-25 cycles.
+The initial credits are 16 header credits for each class, 60 data credits for posted and completion
+TLPs, and 8 for non-posted TLPs. They sustain the full rate, with TLPs of up to 512 bytes to every
+domain, while the transaction layer's own part of the credit round trip, from a return on ``crd{p}``
+to the first beat that uses it, stays within about 25 cycles.
 
 The switch core must:
 
@@ -210,9 +210,9 @@ The switch core must:
 - Take every beat on ``tx{p}``, including up to 8 beats after it drops ``tx{p}_ready``, so it needs
   room for 8 beats of 64 bytes behind its ready signal.
 
-A domain whose TLPs wait for egress credits longer than the containment timeout (4,096 cycles after
-reset) is contained and its traffic is dropped. A stall of ``tx{p}_ready`` across the whole port does
-not count towards the timeout.
+A domain is contained and its traffic is dropped when any one of its queues waits for egress credits
+longer than the containment timeout (4,096 cycles after reset), even while its other queues flow. A
+stall of ``tx{p}_ready`` across the whole port does not count towards the timeout.
 
 Power
 -----
@@ -265,7 +265,7 @@ Software rules
 The registers are listed in the interface specification. Software must keep to the following rules,
 which the block does not check:
 
-- The header quotas of all domains plus 48, and the data quotas plus 72, must each stay within 256.
+- The header quotas of all domains plus 48, and the data quotas plus 128, must each stay within 256.
   Otherwise TLPs wait at admission for space.
 - A quota is lowered only while its domain is contained or idle. Raising it is always safe.
 - A window is disabled before its base or size changes, and it is not resized while TLPs that hit it

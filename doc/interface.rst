@@ -153,7 +153,7 @@ name                       width  dir  clock       meaning
 ``tx_valid``               1      out  clk         a beat leaves the partition
 ``tx_sop``                 1      out  clk         first beat of a TLP
 ``tx_eop``                 1      out  clk         last beat of a TLP
-``tx_data``                512    out  clk         payload beat
+``tx_data``                512    out  clk         payload beat, 0 for a TLP without payload
 ``tx_ready``               1      in   clk         registered ``tx{p}_ready`` from the top
 ``tx_hdr``                 128    out  clk         untranslated header, valid with ``lut_valid``
 ``tx_domain``              4      out  clk         destination domain, valid with ``lut_valid``
@@ -254,9 +254,9 @@ The port's host is domain ``SRC_DOMAIN``. Each destination domain ``d`` owns two
   Completions are not checked against windows or the requester table.
 
 A TLP is discarded when one of the reasons below holds. It is counted once, under the first reason in
-the table that applies. Its beats are taken from ``rx`` and dropped, and its credits are returned at
-once (one header credit and ``beats`` data credits of its credit class, with ``beats`` taken from the
-Length field).
+the table that applies. Its beats are taken from ``rx`` and dropped. Its credits (one header credit and
+``beats`` data credits of its credit class, with ``beats`` taken from the Length field) are returned at
+once, within 8 cycles after its last beat crosses ``rx`` when no other class has a return pending.
 
 =====================  ==================================================================
 counter                reason
@@ -279,21 +279,33 @@ for each class are fixed. They equal the landing pool of that class:
 =====  ==============  ============
 class  header credits  data credits
 =====  ==============  ============
-P      16              32
+P      16              60
 NP     16              8
-Cpl    16              32
+Cpl    16              60
 =====  ==============  ============
 
-Each domain also has a quota for each class, in header entries and data slots. A TLP that is admitted
-is charged to its destination domain's quota of its class when the quota has room for it
-(``hdr_used < hdr_quota`` and ``data_used + beats <= data_quota``). Its credits then go back to the
-transaction layer at once, since the quota holds it. Otherwise it is charged to the landing pool of its
-class, and its credits go back when its last beat has left the buffer or it has been flushed. Either
-charge is released at that point (``rel_valid`` inside the partition), and the release reaches the
-quota's room up to four cycles later. An admission of the same domain and class in the release cycle or
-in the three cycles after it may or may not count the release in ``used``, and a later admission always
-does. The testbench therefore does not predict the choice between quota and pool. It checks the credit
-rules below.
+Each domain also has a quota for each class, in header entries and data slots, and each queue (one
+domain and class) is charged against its own quota. An admitted TLP charges to its queue's quota what
+fits, and the rest to the landing pool of its class:
+
+- Its header entry goes to the quota when ``hdr_used < hdr_quota``, and to the pool otherwise.
+- As many of its slots as the free data quota (``data_quota - data_used``) holds go to the quota, and
+  the others go to the pool.
+
+The credits of the quota part go back to the transaction layer at once, within 8 cycles after the
+TLP's last beat crosses ``rx`` when no other class has a return pending. The pool part stays charged to
+the queue.
+
+When a TLP leaves the buffer or is flushed, its header entry and slots are released (``rel_valid``
+inside the partition). The release takes them off the queue's pool charge first, as far as the queue
+holds pool entries and slots, and off its quota charge for the rest. The credits of the pool part go
+back to the transaction layer then. A pool charge therefore moves onto the quota as soon as a TLP of
+the same queue leaves, and pool credits can come back before the TLP that took them has left.
+
+The release reaches the quota's room up to four cycles later. An admission of the same domain and
+class in the release cycle or in the three cycles after it may or may not count the release in
+``used``, and a later admission always does. The testbench therefore does not predict the split
+between quota and pool. It checks the credit rules below.
 
 Admission also needs one free header entry and ``beats`` free slots. This fails only when software has
 broken the quota rule (see Software rules), and the TLP then waits with ``rx_ready`` low until space
@@ -305,7 +317,7 @@ The reset quotas share out what the pools leave:
 field                    reset value                             8 domains
 =======================  ======================================  ==========
 header, every class      ``floor((256 - 48) / (3 * DOMAINS))``   8
-data, P and Cpl          ``floor((256 - 72) / (2 * DOMAINS))``   11
+data, P and Cpl          ``floor((256 - 128) / (2 * DOMAINS))``  8
 data, NP                 0                                       0
 =======================  ======================================  ==========
 
@@ -339,7 +351,8 @@ payload (MRd, Cpl) leaves as one beat with ``tx{p}_data`` driven to 0. ``tx{p}_h
 Beats of one TLP can be separated by idle cycles when ``tx{p}_ready`` drops, and TLPs never interleave.
 
 ``tx{p}_ready`` has a ready latency of 8 beats. When ``tx{p}_ready`` is low in cycle t, at most 8 beats
-leave after cycle t for as long as it stays low, and none after cycle t + 8. When it rises again, beats
+leave after cycle t for as long as it stays low, and none after cycle t + 8. The partition's ``tx`` has
+a ready latency of 5 beats from its own ``tx_ready`` pin. When the ready signal rises again, beats
 resume some cycles later. The block ignores ``tx{p}_ready`` while the core is in reset.
 
 Each port can send one beat every cycle and starts a TLP at most every second cycle. A queue (one
@@ -423,12 +436,17 @@ gives its credits and ``tx{p}_ready`` is high.
 Containment
 -----------
 
-Each domain has a timer. It counts the cycles in which a valid head of one of the domain's queues waits
-for egress credits of its domain and class. It holds its value while the partition's registered
-``tx_ready`` is low, and it clears on a grant to the domain or when no such head is left. When it
-reaches ``CONTAIN_TIMEOUT`` the domain is contained and its bit in ``CONTAIN_STATUS`` is set. The bit
-is set between ``CONTAIN_TIMEOUT`` and ``CONTAIN_TIMEOUT + 8`` counted cycles after the wait began.
-``CONTAIN_TIMEOUT`` must be at least 16.
+Each queue (the posted, non-posted and completion queue of every domain) has a timer. It counts the
+cycles in which the queue's valid head waits for egress credits of its domain and class. It holds its
+value while the partition's registered ``tx_ready`` is low, so a stall of the whole port contains no
+domain. It clears when the queue's head is granted or no longer waits, and a grant to another queue of
+the same domain leaves it as it is.
+
+When the timer of any of its queues reaches ``CONTAIN_TIMEOUT`` the domain is contained and its bit in
+``CONTAIN_STATUS`` is set. The bit is set between ``CONTAIN_TIMEOUT`` and ``CONTAIN_TIMEOUT + 8``
+counted cycles after the wait began. A head's wait begins after its TLP's sop beat crosses ``rx``, and
+no later than 8 cycles after its last beat has crossed and the TLP ahead of it in its queue has left on
+``tx``. ``CONTAIN_TIMEOUT`` must be at least 16.
 
 While a domain is contained:
 
@@ -446,7 +464,8 @@ Configuration bus
 
 The top sends one request at a time on the partition's configuration bus. ``cfg_req_valid`` is high for
 exactly one cycle with the other request fields, and the top waits for ``cfg_rsp_valid`` before the
-next request. ``cfg_rsp_valid`` is a one-cycle pulse within 4 cycles after the request. A write has
+next request. ``cfg_rsp_valid`` is a one-cycle pulse within 4 cycles after the request. The partition
+ignores a request in the first cycle after ``rst_n`` rises, and the top sends none then. A write has
 taken effect by the cycle of its response. An unmapped address gives ``cfg_rsp_error`` and, for a
 read, zero data.
 
@@ -455,8 +474,9 @@ AXI4-Lite
 
 The slave takes one write and one read at a time. ``s_axi_awready`` stays low from a write's address
 handshake until its response handshake, and ``s_axi_arready`` likewise for reads. Address and data of
-a write can come in either order or together. Every access is answered within 32 ``aclk`` cycles
-while ``s_axi_bready`` and ``s_axi_rready`` are high and neither reset is asserted.
+a write can come in either order or together. Every access is answered within 32 ``aclk`` cycles of
+its last address or data handshake while ``s_axi_bready`` and ``s_axi_rready`` are high and neither
+reset is asserted.
 
 .. list-table::
    :header-rows: 1
@@ -468,10 +488,10 @@ while ``s_axi_bready`` and ``s_axi_rready`` are high and neither reset is assert
      - OKAY
    * - ``s_axi_wstrb`` not 4'hF
      - SLVERR, nothing changes
-   * - unmapped address
+   * - unmapped address, at the top or in a port's map
      - SLVERR, reads return 0
    * - access taken before a core reset that the reset meets, any address but ``ID`` and ``STATUS``
-     - SLVERR (see Resets for the cycles around a reset)
+     - SLVERR (see Requests that meet for the cycles around a reset)
    * - write to a read-only register
      - OKAY, nothing changes
 
@@ -484,7 +504,8 @@ the stored entry.
 Top registers
 -------------
 
-Byte addresses on ``s_axi_awaddr`` and ``s_axi_araddr``. Addresses not listed are unmapped.
+Byte addresses on ``s_axi_awaddr`` and ``s_axi_araddr``. Unused bits read 0 and ignore writes
+(``PROXY_BUS[d]`` bits 31:8, ``STATUS`` bits 31:1). Addresses not listed are unmapped.
 
 =========================  =========================  ======  ===========  ================================
 address                    name                       access  reset        fields
@@ -504,7 +525,8 @@ register is cleared by either reset. A high-word write that has reached the core
 comes still commits the low word staged before it.
 ``STATUS[0]`` is 1 while the core is in reset. No read address is taken in that time
 (``s_axi_arready`` is low), so ``STATUS`` and ``ID`` cannot be read during a core reset. A read of
-``STATUS`` returns bit 0 set only when its address was taken just as the core entered reset.
+``STATUS`` returns bit 0 set only when the read's address handshake came within 8 cycles of the first
+cycle in which ``rst_n`` was sampled low.
 
 Bits 23:16 of a ``RID_LUT`` entry become the device and function of the proxy requester ID. Software
 sets them to the entry's own index, ``{source domain, requester slot}``, so that a returning completion
@@ -548,7 +570,7 @@ Software rules
 --------------
 
 - The sum of every domain's header quotas plus 48 must not exceed 256, and the sum of data quotas plus
-  72 must not exceed 256.
+  128 must not exceed 256.
 - A quota is lowered only while its domain is contained or idle. Quotas can be raised at any time.
 - A window is disabled before its base or size is changed, and it is not resized while TLPs that hit
   it are queued, because the segment size for the rewrite is read at egress.
@@ -622,15 +644,17 @@ Requests that meet
        entry, and one that leaves 3 or more cycles after ``s_axi_bvalid`` first rises carries the new
        one.
    * - window commit, ``WIN_CTRL``, requester table or ``PORT_CTRL`` write against lookups
-     - A TLP is matched with the setting wholly before or wholly after the write. Every TLP whose sop
-       beat crosses ``rx`` after the write's response is matched with the new setting.
+     - A TLP is matched with the setting wholly before or wholly after the write. Either outcome holds
+       for TLPs whose sop beat crosses ``rx`` from 8 cycles before the write's handshake (at the
+       partition, its request) to its response. Earlier TLPs are matched with the old setting and
+       later ones with the new. ``SRC_DOMAIN`` is read when the TLP leaves.
    * - quota write against admission
      - An admission uses the quota wholly before or wholly after the write. TLPs whose sop beat crosses
        ``rx`` after the response see the new quota.
    * - release against traffic
      - A TLP admitted before the release takes effect is discarded as contained, and one admitted
-       after it is queued normally. The testbench accepts either for TLPs that cross ``rx`` between
-       the write's handshake and its response.
+       after it is queued normally. Either outcome holds for TLPs whose sop beat crosses ``rx`` from
+       8 cycles before the write's handshake (at the partition, its request) to its response.
    * - release and admission of one domain and class within four cycles
      - Both are applied. Whether the admission sees the release is free (see Quotas and landing
        pools).
@@ -640,10 +664,11 @@ Requests that meet
    * - ``tx_crd`` credits while ``tx{p}_crd_active`` is low
      - Ignored. The switch core sends its initial credits again once ``tx{p}_crd_active`` is high.
    * - core reset during an AXI access
-     - SLVERR when the core is in reset at any time between the access's address handshake and its
-       response, except for ``ID`` and ``STATUS``. Within 8 cycles of either edge of ``rst_n`` either
-       response may come. A LUT write that gets SLVERR may have reached some copies and not others,
-       so software writes it again.
+     - SLVERR when the span from the address handshake to the response meets the cycles from 8 after
+       ``rst_n`` is first sampled low to its rise, OKAY when the span ends before that first low
+       sample or begins more than 8 cycles after the rise, either otherwise, except for ``ID`` and
+       ``STATUS``. A LUT write that gets SLVERR may have reached some copies and not others, so
+       software writes it again.
    * - core reset during a LUT write, lookup, window commit, release or quota write
      - Traffic and lookups stop, the partition registers return to their reset values whatever the
        write did, and the AXI access follows the row above. Credits restart on both interfaces.

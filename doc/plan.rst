@@ -88,15 +88,16 @@ queues only ever hold complete TLPs.
    ID. The unit marks a TLP for discard with its reason.
 
 ``ntb_admit``
-   Charges each TLP to its domain's quota or to the landing pool of its class, takes a header entry
-   and the data slots, writes the beats into the slot store and hands the TLP to the queues after its
-   last beat. It sums credit returns for each class and drives ``crd``. It also holds the containment
-   timers, since it sees both the heads waiting for credits and the grants.
+   Charges each TLP to its queue's quota as far as the quota has room and the rest to the landing
+   pool of its class, takes a header entry and the data slots, writes the beats into the slot store
+   and hands the TLP to the queues after its last beat. It sums credit returns for each class and
+   drives ``crd``. It also holds the containment timers, one for each queue, since it sees both the
+   heads waiting for credits and the grants.
 
    The quota room of each queue is registered, so it misses the charges of the last four cycles.
-   Admission takes the charges of those cycles to the same queue off the room, so a TLP goes to the
-   pool only when its quota is really full. The change of each quota counter is decoded and
-   registered a cycle ahead, and the counter itself sees a two-input add.
+   Admission takes the charges of those cycles to the same queue off the room, so only what the quota
+   really cannot hold goes to the pool. The change of each quota counter is decoded and registered a
+   cycle ahead, and the counter itself sees a two-input add.
 
 ``ntb_slot_store``
    Holds the sixteen data banks, the next-slot table and the slot free list.
@@ -118,7 +119,7 @@ queues only ever hold complete TLPs.
    Reads a granted TLP's slots, one beat a cycle, and drives the lookup group, the header and the
    beats through the north boundary registers. It keeps its grant ready asserted until a grant
    arrives, and the arriving grant takes it back. It frees each slot as it reads it and, after the last
-   beat, releases the header entry and the TLP's quota or pool charge.
+   beat, releases the TLP's header entry and slots from its queue's charges.
 
 ``ntb_port_cfg``
    Holds the registers behind the configuration bus from the top.
@@ -148,10 +149,10 @@ for each header entry, two to a row behind the write mask:
 =======  ===============================================================================
 class    link entry fields
 =======  ===============================================================================
-all      [7:0] next entry, [8] pool
+all      [7:0] next entry, [8] unused
 P        [16:9] first slot, [20:17] beats (1 to 8), [28:21] route
-NP       [17:9] posted record, [25:18] route
-Cpl      [16:9] first slot, [20:17] beats (0 to 8), [29:21] posted record
+NP       [18:9] posted record, [26:19] route
+Cpl      [16:9] first slot, [20:17] beats (0 to 8), [30:21] posted record
 =======  ===============================================================================
 
 The route is ``{requester slot, window, segment}``. The link macro takes at most one write a cycle (the
@@ -200,12 +201,29 @@ D5a, D5b           completion after completion    keeps arrival order for every 
 RO does not let a read pass a posted write, which row B2 gives no exemption for. The IDO test of a
 completion compares its completer ID, not its requester ID.
 
-Each domain counts its posted enqueues and departures, 9 bits each and taken modulo 512. The posted
-backlog is their difference. A non-posted TLP or completion records the enqueue count when it arrives.
-Earlier posted TLPs remain while the distance from the departure count to the record, modulo 512, is
-non-zero and no larger than the backlog. The compare is therefore right however many posted TLPs
-leave while a request waits, because a distance beyond the backlog can only come from departures that
-already passed the record.
+Each domain counts its posted enqueues and departures in 10 bits. The posted backlog is their
+difference, and it is at most 256 because the buffer holds 256 entries. Every non-posted TLP and
+completion records the enqueue count when it is enqueued, and earlier posted TLPs remain while the
+distance from the departure count to the record is non-zero and no larger than the backlog. Posted
+TLPs go on leaving while an entry waits, without bound, so that distance alone wraps sooner or later
+at any counter width.
+
+Each non-posted and completion queue therefore also counts its entries by the epoch of posted
+departures (256 departures of the domain) in which they were enqueued:
+
+- An enqueue adds to the count of this epoch.
+- When the domain's epoch advances, the previous count is added to the older one, this epoch's count
+  becomes the previous one, and this epoch's starts again from zero.
+- A grant takes its entry from the older count first, then from the previous one, then from this
+  epoch's, since the queue keeps arrival order.
+
+The front entry of a queue, in the head flops or being refilled, is aged when the older count is
+non-zero. An aged entry was enqueued two or more epochs ago and has seen at least 257 posted
+departures, more than any backlog, so no earlier posted TLP remains for it. For any other entry the
+departure count has moved at most 512 past its record, which is less than the counter's range of
+1,024 less the largest backlog. The 10-bit distance compared with the backlog is then exact. The
+order is therefore kept however many posted TLPs leave while a request waits, and a request leaves as
+soon as every earlier posted TLP has left.
 
 IDO needs the requester IDs of every queued posted TLP, while only the head is in flops. Each domain
 therefore keeps a count of its queued posted TLPs in each of 16 buckets, with the bucket of an ID
@@ -232,39 +250,65 @@ Credits and landing pools
 -------------------------
 
 The transaction layer's credits are fixed pools, one for each class, and are not tied to the quotas.
-A TLP that fits its domain's quota gives its credits back at once. One that does not fit lands in the
-pool, and its credits come back when it leaves. Software can therefore change quotas without ever
-having to recall credits that the transaction layer already holds.
+A TLP charges to its queue's quota what fits, which is its header entry if the header quota has room
+and as many data slots as the free data quota allows. The rest goes to the pool of its class. The
+credits of the quota part come back at once. Those of the pool part come back when TLPs of the same
+queue leave, because a release takes the queue's pool charge first. A pool charge therefore moves onto
+the quota as soon as the quota has room, and a queue holds pool credits only while its TLPs exceed its
+quota. Software can change quotas without ever having to recall credits that the transaction layer
+already holds.
 
 The pools are sized from the credit round trip at the port's full rate. The block's own share of the
 loop, from a beat crossing ``rx`` to the credit leaving on ``crd``, is about 7 cycles (boundary
-register, skid buffer, decode, window match, admission, return sum and output register).
+register, skid buffer, decode, window match, admission, return sum and output register). The
+transaction layer's share, from a return on ``crd`` to the first beat that uses it, is taken as 25
+cycles, so a credit charged to a quota is away for 32 cycles. A credit charged to the pool is away
+for the TLP's stay in the buffer as well, about 25 to 30 cycles for a 512-byte TLP (eight beats in,
+admission, queueing and eight beats out).
 
-=====  =======  ======================  ==================  =====================
-class  kind     rate                    pool                round trip covered
-=====  =======  ======================  ==================  =====================
+=====  =======  ======================  ==================  ==================================
+class  kind     rate                    pool                covers
+=====  =======  ======================  ==================  ==================================
 P      header   1 TLP every 2 cycles    16 entries          32 cycles
-P      data     1 beat every cycle      32 slots            32 cycles
+P      data     1 beat every cycle      60 slots            32 cycles, and 28 slots held over
+                                                            the stay
 NP     header   1 TLP every 2 cycles    16 entries          32 cycles
 NP     data     none carried            8 slots             not rate bound
 Cpl    header   1 TLP every 2 cycles    16 entries          32 cycles
-Cpl    data     1 beat every cycle      32 slots            32 cycles
-=====  =======  ======================  ==================  =====================
+Cpl    data     1 beat every cycle      60 slots            32 cycles, and 28 slots held over
+                                                            the stay
+=====  =======  ======================  ==================  ==================================
 
-Every class covers a round trip of 32 cycles, which leaves the transaction layer about 25 cycles from
-a returned credit to its use. The NP data pool serves no carried TLP. It keeps 8 slots so that a
-non-posted request with data can still be sent and then discarded. The pools take 48 header entries
-and 72 slots, which leaves 208 entries and 184 slots for the quotas.
+At one beat a cycle the 32-cycle loop keeps 32 data slots in flight. The other 28 slots of the P and
+Cpl pools carry the part of TLPs held in the pool over their stay. That part is largest at 16 domains,
+where the reset data quota is 4 slots and half of every 512-byte TLP lands in the pool:
+
+===========================================================  =================
+slots in flight at one beat a cycle, 16 domains              slots
+===========================================================  =================
+every slot over the 32-cycle loop                            32
+pool half of each TLP over a stay of 25 to 30 cycles         about 13 to 15
+total, against a pool of 60                                  about 45 to 47
+===========================================================  =================
+
+At 8 domains a 512-byte TLP fits an empty queue's quota of 8 slots, and only a second TLP to a queue
+that still holds one is charged to the pool, until the first leaves. The full rate therefore holds at
+8 and at 16 domains while the transaction layer's part of the round trip stays within about 25 cycles.
+
+The NP data pool serves no carried TLP. It keeps 8 slots so that a non-posted request with data can
+still be sent and then discarded. The pools take 48 header entries and 128 slots, which leaves 208
+entries and 128 slots for the quotas.
 
 Quotas
 ------
 
 Every domain has a quota for each class, in header entries and data slots. The reset values share out
-what the pools leave: 208 entries over the 3 x ``DOMAINS`` queues, and 184 slots over the posted and
+what the pools leave: 208 entries over the 3 x ``DOMAINS`` queues, and 128 slots over the posted and
 completion queues only, since the NP data quota is 0. At 8 domains that gives 8 header entries for
-every queue and 11 data slots for each posted and completion queue (4 and 5 at 16 domains). A TLP larger than its free quota lands in the pool, so quotas have no minimum and
-Max_Payload_Size stays 512 bytes at every setting of ``DOMAINS``. A longer TLP is malformed and is
-discarded at once.
+every queue and 8 data slots for each posted and completion queue, so one 512-byte TLP fits a queue's
+quota. At 16 domains both are 4. The part of a TLP that its free quota cannot hold lands in the pool, so
+quotas have no minimum and Max_Payload_Size stays 512 bytes at every setting of ``DOMAINS``. A longer
+TLP is malformed and is discarded at once.
 
 Admission also checks the physical free lists, which can only run short when software breaks the
 quota rule. The TLP then waits at admission with ``rx_ready`` low until space frees. No class waits for
@@ -273,13 +317,16 @@ a quota, so hosts that read from each other through two ports cannot deadlock on
 Containment
 -----------
 
-A stalled domain must never hold another domain's space for long. Each domain's timer counts the
-cycles in which one of its heads waits for egress credits. It holds while the port's ``tx_ready`` is
-low, so a port-wide stall by the switch core contains no domain, and it clears on a grant to the
-domain. At ``CONTAIN_TIMEOUT`` (reset 4,096 cycles, 3.6 us) the domain is contained. Its new TLPs are
-discarded with their credits returned, and its queued TLPs are granted without credit or ordering
-checks and flushed through the dequeue path without being sent. A stalled domain therefore holds the
-port's pools for at most the timeout. Software releases the domain once its queues are empty.
+A stalled domain must never hold another domain's space for long. Every queue has its own timer, 3 x
+``DOMAINS`` in all. A queue's timer counts the cycles in which its head waits for egress credits. It
+holds while the port's ``tx_ready`` is low, so a port-wide stall by the switch core contains no domain,
+and it clears when that queue's head is granted or stops waiting. Grants to the domain's other queues
+leave it running, so a domain whose posted queue is stalled is contained even while its completions
+flow. When any of its queues has waited ``CONTAIN_TIMEOUT`` counted cycles (reset 4,096 cycles,
+3.6 us) the domain is contained. Its new TLPs are discarded with their credits returned, and its
+queued TLPs are granted without credit or ordering checks and flushed through the dequeue path without
+being sent. A stalled domain therefore holds the port's pools for at most the timeout. Software
+releases the domain once its queues are empty.
 
 Egress and latency
 ------------------
@@ -459,8 +506,8 @@ and every valid-qualified pipeline stage. Synthesis may infer more.
 Threshold voltage
 -----------------
 
-Cells are RVT and LVT only, with no SLVT instance at any level. Flip-flops, clock gates and clock
-buffers are RVT, and LVT goes where timing needs it. The technology set-up script builds the
+Cells are RVT and LVT only, with no SLVT instance at any level. Flip-flops and clock gates are RVT,
+and LVT goes to clock buffers and logic where timing needs it. The technology set-up script builds the
 platform's file lists at build time without any SLVT library or LEF, with a dont-use list for every
 SLVT cell, and writes the cell list that the flow uses. The Vt mix of each level is reported from its
 final netlist.
@@ -580,8 +627,8 @@ extracted wires, at SS and FF together (run r17):
 - A buffer goes before each partition's pin, and it and the cells that feed only it are sized until
   the pin's arrival plus the table meets the aim.
 - The ``aclk`` delay cells are resized until the ``aclk`` registers meet the aim.
-- Any buffer, or clock gate, of either threshold may be chosen, which gives steps of 1 to 5 ps near
-  the chosen cell. A cell's step at SS is about twice its step at FF, close to the ratio of the
+- Any buffer of either threshold, or any RVT clock gate, may be chosen, which gives steps of 1 to 5 ps
+  near the chosen cell. A cell's step at SS is about twice its step at FF, close to the ratio of the
   tree's own delay, so one setting serves both corners. No sink may see over 60 ps of slew.
 - The changed cells are placed and routed again, and the wires extracted, in four rounds at most
   (three until run r19).

@@ -22,8 +22,13 @@ How the bench checks
   earlier posted TLP of its domain is still queued fails, unless RO (completions only) or IDO with a
   different requester-ID bucket exempts it.
 - The transaction layer sends only with credits, and fails when it holds more than the landing pool of
-  a class. At rest it must hold exactly the pools. Where a domain is held without egress credits, the
-  split between quota and pool is predicted from the quota rule and checked on the credits held.
+  a class, counting returned credits that it has not used yet. At rest it must hold exactly the pools.
+  Where a domain is held without egress credits, the split between quota and pool is predicted from
+  the charge rule, header and data apart, and checked on the credits held, also after a TLP of a queue
+  with pool charges has left. The bench keeps its own copy of the pool sizes and reset quotas, so a
+  change in the RTL package does not move what it checks.
+- The transaction layer uses a returned credit a set number of cycles after it appears on ``crd{p}``.
+  This turnaround is 0 except in the rate case of the credits run.
 - The switch core counts the credits it gave per domain and class and fails when a TLP leaves without
   them. Its credit state restarts when ``tx{p}_crd_active`` falls.
 - At most 8 beats may leave after ``tx{p}_ready`` drops, and none 8 cycles after it.
@@ -56,24 +61,30 @@ route          Every domain and kind from every port, 3DW and 4DW, partial      
                lowest window wins, every discard reason and its counter,
                completions to domains beyond ``DOMAINS``, 512-byte TLPs and
                528-byte, 516-byte and 576-byte TLPs.
-ordering       RO read behind a stalled write, a read behind two writes of its  R1, R2, R3, counter
-               requester, IDO reads of the same and of another requester, IDO   range, hash buckets,
-               reads whose requester IDs differ in bits that the hash folds     posted backlog
-               together, IDO and RO completions, a read behind 17 stalled
+ordering       RO read behind a stalled write, a read behind two writes of its  R1, R2, R3, R17,
+               requester, IDO reads of the same and of another requester, IDO   counter range, hash
+               reads whose requester IDs differ in bits that the hash folds     buckets, posted
+               together, IDO and RO completions, a read behind 17 stalled       backlog
                writes and IDO reads after departures on one stalled posted
                queue per port, a read held while 1,000 posted TLPs leave,
-               multi-beat TLPs to domains that drain at different rates.
-quota          Reset quotas, a stalled domain filling quota and pool with the   R4, R5, stalled
+               reads and completions held by their own credits while 500 to
+               1,023 later writes leave (below), multi-beat TLPs to domains
+               that drain at different rates.
+quota          Reset quotas, a stalled domain filling quota and pool with the   R4, R5, R18, stalled
                credit split predicted, containment after the timeout, release   domain, tx_ready
                ignored during the flush, contained discards, release after      stall, lowered quota,
-               drain, a second containment with other domains flowing, a        free list with one
-               5,000-cycle ``tx_ready`` stall, a lowered and a raised
-               quota, and a quota above the software rule that fills every      slot
-               slot but one, with a slot freed at every offset from the TLP
-               that takes the last one.
-credits        Exact egress credit use by headers and beats, pools at rest,     R6
-               core reset alone in mid-traffic with credits offered while
-               inactive, both resets released in each order.
+               drain, a second containment with other domains flowing, a        pool charge returned
+               5,000-cycle ``tx_ready`` stall, a lowered and a raised           first, free list with
+               quota with the pool credits that a departure returns, a quota    one slot
+               above the software rule that fills every slot but one, with a
+               slot freed at every offset from the TLP that takes the last
+               one, and a posted head contained while its domain's
+               completions are granted (below).
+credits        Exact egress credit use by headers and beats, pools at rest,     R6, second review
+               core reset alone in mid-traffic with credits offered while       case 2
+               inactive, both resets released in each order, 512-byte
+               completions and then writes at a credit turnaround of 24
+               cycles (below).
 config         Every register kind, reset values, read-only writes, partial     R7, R11
                strobes, unmapped addresses, a write and a read in one cycle,
                distinct values in every quota and requester entry read back,
@@ -109,6 +120,54 @@ domains        Port 0 only, every domain and queue. TLPs queued behind one      
                low window of every domain, No Snoop set.
 =============  ===============================================================  ======================
 
+In the ordering run domain 0 of every port gets egress credits only from the test. On each port a
+read waits at its head for non-posted credits while later one-beat writes of its domain cross ``rx``
+and leave, on posted credits given in batches of 200 at most. Twenty more writes then wait without
+posted credits, and 60 cycles later the switch core gives one credit of the held class. The read must
+leave within 50 cycles of it, since every posted TLP that arrived before it has left. The case is
+repeated with two reads, whose second waits in the queue for the second credit, and with a one-beat
+CplD without RO held by completion credits. The four ports run together with 500, 505, 511 and 1,023
+later writes, rotated so that each kind meets every count, and ``CONTAIN_TIMEOUT`` is 65,535 meanwhile.
+On the RTL before the fix all twelve held TLPs stayed (``port 0: read 1 did not leave within 50 cycles
+of its credit, with 500 later writes gone``). On the fixed RTL the longest wait was 10 cycles
+(``FIGURE late_writes_wait_cycles``). The case adds about 7,000 cycles to the run.
+
+At the end of the quota run ``CONTAIN_TIMEOUT`` of port 3 is 100 and domain 2 gets no posted credits.
+Its 24 one-beat writes take its header quota and the posted header pool, so four writes to domain 6
+wait at the transaction layer. A one-beat CplD with RO to domain 2 crosses every 50 cycles and is
+granted. The bench polls ``CONTAIN_STATUS`` and needs the bit from 100 to 116 cycles after the first
+write's sop beat crossed ``rx``, plus twice the time of one status read. Domain 2's writes must then be
+flushed, the pools must come back and domain 6's writes must leave. A completion that crosses close to
+the containment may leave, be flushed or be discarded, so the model takes the stream's completions as
+optional and accepts ``DISCARD_CONTAINED`` counts up to the number of them that did not leave. On the
+RTL before the fix the domain was never contained (``domain 2 not contained 2015 cycles after its
+first write crossed, with its completions granted``). On the fixed RTL the bit was read 125 cycles
+after the first write crossed, with status reads of 18 cycles (``FIGURE
+containment_with_grants_cycles``).
+
+In the same run domain 4 of port 3 has a posted quota of one entry and one slot and queues three
+one-beat writes, of which two are charged to the pool. When the first leaves, the pool credits of one
+of the others must come back. With the bench's pools set back to 32 slots on a copy, so that only the
+charge rule differs, the RTL before the fix held ``12 header and 28 data posted credits, expected 13
+and 31``.
+
+The credits run ends with the rate case of the second review's case 2. The switch core holds 255
+header and 1,023 data credits out for every domain and class, the quotas are at their reset values and
+``tx{p}_ready`` stays high. Every port sends 512-byte CplD back to back, each to a random domain, and
+the transaction layer uses each returned credit 24 cycles after it appears on ``crd{p}``. Over 2,500
+cycles after 400 cycles of start-up every port must take and send at least 0.99 beats a cycle. The
+same follows with 512-byte MWr. The lowest port of each phase is printed as ``FIGURE
+completion_512_ingress_beats_per_cycle``, and likewise for egress and for ``write_512``. On the RTL
+before the fix the lowest ports moved 0.864 beats a cycle with completions and 0.856 with writes
+(0.852 and 0.851 in Verilator), and on the fixed RTL every port moved 1.000. The two phases add
+about 6,400 cycles to the run.
+
+Against the RTL before the fix the bench also fails every run except config on the pool sizes, with
+16 header and 32 data credits held at rest against pools of 60. With the bench's pools set back to 32
+slots, only the ordering, quota and credits runs failed there, each on the cases above, and the quota
+run also on the split of header and data charges (``class 0: 4 header and 20 data credits held,
+expected 4 and 23``).
+
 The config run also resets the core while an AXI read of ``CONTAIN_TIMEOUT`` waits for its answer,
 with the reset at its minimum length of 16 cycles and falling in each cycle from the edge that takes
 the address to past the answer, over the four ports in turn. The read must come back with SLVERR and
@@ -132,27 +191,33 @@ of egress credits over every offset from the TLPs behind a held queue instead.
 Results
 -------
 
-The runs below are those of the top's sign-off bench check on run r17, built in Verilator with the
-sign-off's options, each with seed 1 at the 869.565 ps clock, with ``DOMAINS`` at 8. All eleven pass,
-in 13.4 s together. In the simulator all eleven runs pass with seed 1 on the same bench. The config run's
-figures are those of the bench with its read case of R7, which the bench check of release 1.1's
-sign-off passed with the other ten runs.
+The runs below are those of the bench with the cases of R17, R18 and the turnaround case, on the
+fixed RTL, each with seed 1 at the 869.565 ps clock and ``DOMAINS`` at 8. The bench was built in
+Verilator 5.046 with ``--binary --timing``, and the eleven runs pass in 9.1 s together. In the
+simulator all eleven pass as well. The new cases give the same figures there, and some others differ a
+little (2,342.5 Gb/s in the workload, a restart in 8 cycles in backpressure, 28,091 cycles in ordering
+and 37,277 in resets). The sign-off's bench check has not yet been run on this bench. On run r17 it
+passed the eleven runs of the bench before these cases in 13.4 s together.
 
 =============  ======  =======  ========  ================================================
 run            result  cycles   time (s)  figures
 =============  ======  =======  ========  ================================================
-workload       pass    8,760    0.74      egress 2,342.8 Gb/s, ingress 2,342.7 Gb/s
-route          pass    5,944    0.27
-ordering       pass    21,342   2.04
-quota          pass    12,278   0.87      containment 626 cycles after a 600-cycle timeout
-credits        pass    14,006   1.46
-config         pass    20,592   1.68      18,874 cycles before the read case of R7
-backpressure   pass    10,378   1.23      at most 5 beats after a drop, restart in 6 cycles
-uneven         pass    11,660   0.83      one queue and one read queue 3.00 cycles per
-                                          TLP, 2,349.3 Gb/s uneven
-resets         pass    37,490   3.04
-deadlock       pass    5,328    0.36
-domains        pass    11,214   0.84
+workload       pass    8,760    0.56      egress 2,342.8 Gb/s, ingress 2,342.7 Gb/s
+route          pass    5,944    0.30
+ordering       pass    28,456   1.58      held reads and completions left at most 10
+                                          cycles after their credit
+quota          pass    12,758   0.61      containment 626 cycles after a 600-cycle
+                                          timeout, and 125 cycles with a 100-cycle
+                                          timeout while completions are granted
+credits        pass    20,426   1.15      1.000 beats a cycle in and out on every port,
+                                          512-byte completions and writes
+config         pass    20,592   0.99      18,874 cycles before the read case of R7
+backpressure   pass    10,396   0.63      at most 5 beats after a drop, restart in 6 cycles
+uneven         pass    11,686   0.66      one queue and one read queue 3.00 cycles per
+                                          TLP, 2,349.0 Gb/s uneven
+resets         pass    37,490   1.73
+deadlock       pass    5,327    0.26
+domains        pass    11,214   0.58
 =============  ======  =======  ========  ================================================
 
 The workload moves 2,343 Gb/s on four ports, 99.5% of the 2,355 Gb/s that one beat per cycle gives at
