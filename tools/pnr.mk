@@ -137,9 +137,10 @@ $(BUILD)/%.png: $(BUILD)/%.odb
 	  || { tail -20 $(BUILD)/$*.picture.log; exit 1; }
 
 # FLOORPLAN AND SCAN TARGETS
-$(BUILD)/%/floorplan-check.txt: $(BUILD)/%/5_place.odb $(ROOT)/scripts/check_floorplan.tcl
+FLOORPLAN_PENDING ?= $(ROOT)/signoff/pending
+$(BUILD)/%/floorplan-check.txt: $(BUILD)/%/5_place.odb $(ROOT)/scripts/check_floorplan.tcl $(FLOORPLAN_PENDING)
 	tclsh $(ROOT)/scripts/check_floorplan.tcl $* $(BUILD)/$*/3_scan.def $(BUILD)/$*/5_place.def \
-	  $(TECH_DIR)/lef.txt $(PNR_LIMITS)/$*.limits.toml > $@.partial \
+	  $(TECH_DIR)/lef.txt $(PNR_LIMITS)/$*.limits.toml $(FLOORPLAN_PENDING) > $@.partial \
 	  || { cat $@.partial; exit 1; }
 	mv $@.partial $@
 	@tail -1 $@
@@ -149,7 +150,7 @@ floorplan-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/floorplan-check.txt
 # The check must fail on the bad layout kept among the test cases.
 floorplan-check-case:
 	! tclsh $(ROOT)/scripts/check_floorplan.tcl ntb_port $(ROOT)/tests/cases/floorplan_bad.def \
-	  $(ROOT)/tests/cases/floorplan_bad.def $(TECH_DIR)/lef.txt $(PNR_LIMITS)/ntb_port.limits.toml \
+	  $(ROOT)/tests/cases/floorplan_bad.def $(TECH_DIR)/lef.txt $(PNR_LIMITS)/ntb_port.limits.toml /dev/null \
 	  > $(BUILD)/floorplan-check-case.txt
 	grep -q "^FAIL orientation" $(BUILD)/floorplan-check-case.txt
 	grep -q "^FAIL pin_sides" $(BUILD)/floorplan-check-case.txt
