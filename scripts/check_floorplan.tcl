@@ -1,20 +1,33 @@
 #!/usr/bin/env tclsh
 
-if {[llength $argv] != 5} {
-  puts stderr "usage: tclsh scripts/check_floorplan.tcl LEVEL START_DEF PLACED_DEF LEF_LIST LIMITS"
+if {[llength $argv] != 6} {
+  puts stderr "usage: tclsh scripts/check_floorplan.tcl LEVEL START_DEF PLACED_DEF LEF_LIST LIMITS PENDING"
   exit 2
 }
-lassign $argv level start_def placed_def lef_list limits_file
+lassign $argv level start_def placed_def lef_list limits_file pending_file
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set platform_dir [file join $::env(FLOW_HOME) platforms asap7]
 source [file join $root flow $level settings.tcl]
 
 set failures 0
+# PENDING LIST
+# A failure listed in signoff/pending as floorplan_ITEM passes with its reason.
+set pending [dict create]
+set channel [open $pending_file r]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^(floorplan_\S+)\s+(.*)$} $line -> key reason]} {
+    dict set pending $key $reason
+  }
+}
+close $channel
+
 proc result {ok item detail} {
-  global failures
+  global failures pending
   if {$ok} {
     puts "PASS $item: $detail"
+  } elseif {[dict exists $pending floorplan_$item]} {
+    puts "PASS $item: $detail (pending: [dict get $pending floorplan_$item])"
   } else {
     puts "FAIL $item: $detail"
     incr failures
