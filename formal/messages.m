@@ -2,7 +2,9 @@
 
 const
   CONTAIN_ENABLED: false;     -- true for the containment run
-  SEQ_RANGE: 3;               -- posted counter range, above the largest backlog
+  SEQ_RANGE: 8;               -- posted counter range
+  EPOCH: 2;                   -- posted departures per epoch, a quarter of the range
+  AGED_COUNTS: true;          -- false leaves the bare modular compare
   QUEUE_DEPTH: 2;             -- quota plus pool, in TLPs
   QUOTA: 1;                   -- per class, header and data move together
   POOL: 1;
@@ -13,6 +15,8 @@ type
   port_t: 0..1;               -- host h sits on port h, source domain h
   rid_t: 0..1;                -- two requesters per host, distinct hash buckets
   class_t: 0..2;              -- 0 posted, 1 non-posted, 2 completion
+  ordered_t: 1..2;            -- classes that wait for posted TLPs
+  age_t: 0..2;                -- epoch of enqueue: 0 current, 1 previous, 2 older
   seq_t: 0..SEQ_RANGE-1;
   depth_t: 0..QUEUE_DEPTH;
 
@@ -39,7 +43,8 @@ type
     entries_free: 0..ENTRIES;
     slots_free: 0..SLOTS;
     enq_seq: seq_t;
-    dep_seq: seq_t;
+    dep_seq: 0..EPOCH-1;      -- departures since the epoch began
+    age_count: array [ordered_t] of array [age_t] of depth_t;
     bucket: array [rid_t] of depth_t;
     egress_credit: array [class_t] of 0..1;
     contained: boolean;
@@ -87,17 +92,21 @@ begin
   return (part[p].enq_seq + SEQ_RANGE - part[p].dep_seq) % SEQ_RANGE;
 end;
 
-function posted_remain(p: port_t; t: tlp_t): boolean;
+-- An aged head has seen more departures than the largest backlog since it was queued.
+function posted_remain(p: port_t; c: ordered_t): boolean;
 var distance: seq_t;
 begin
-  distance := (t.record_seq + SEQ_RANGE - part[p].dep_seq) % SEQ_RANGE;
+  if AGED_COUNTS & part[p].age_count[c][2] != 0 then return false; end;
+  distance := (part[p].queue[c].entry[0].record_seq + SEQ_RANGE - part[p].dep_seq) % SEQ_RANGE;
   return distance != 0 & distance <= backlog(p);
 end;
 
-function order_allows(p: port_t; t: tlp_t): boolean;
+function order_allows(p: port_t; c: class_t): boolean;
+var t: tlp_t;
 begin
-  if t.class = 0 then return true; end;
-  if !posted_remain(p, t) then return true; end;
+  if c = 0 then return true; end;
+  if !posted_remain(p, c) then return true; end;
+  t := part[p].queue[c].entry[0];
   if t.class = 1 then
     return t.ido & part[p].bucket[t.rid] = 0;
   end;
@@ -108,7 +117,7 @@ function eligible(p: port_t; c: class_t): boolean;
 begin
   return part[p].queue[c].count > 0
        & part[p].egress_credit[c] = 1
-       & order_allows(p, part[p].queue[c].entry[0]);
+       & order_allows(p, c);
 end;
 
 function credit_blocked(p: port_t): boolean;
@@ -193,7 +202,33 @@ begin
   undefine part[p].queue[c].entry[part[p].queue[c].count];
 
   if c = 0 then
-    part[p].dep_seq := (part[p].dep_seq + 1) % SEQ_RANGE;
+    if part[p].dep_seq + 1 < EPOCH then
+      part[p].dep_seq := part[p].dep_seq + 1;
+    else
+      -- Aged entries drop their records, which the compare never reads again, to keep the states few.
+      for k: ordered_t do
+        part[p].age_count[k][2] := part[p].age_count[k][2] + part[p].age_count[k][1];
+        part[p].age_count[k][1] := part[p].age_count[k][0];
+        part[p].age_count[k][0] := 0;
+        for i: 0..QUEUE_DEPTH-1 do
+          if AGED_COUNTS & i < part[p].age_count[k][2] then
+            undefine part[p].queue[k].entry[i].record_seq;
+          end;
+        end;
+      end;
+
+      -- Shift the counts and records back by one epoch to keep the state space small. The compare
+      -- reads only their differences modulo the range, and the epoch divides the range.
+      part[p].dep_seq := 0;
+      part[p].enq_seq := (part[p].enq_seq + SEQ_RANGE - EPOCH) % SEQ_RANGE;
+      for k: ordered_t do
+        for i: 0..QUEUE_DEPTH-1 do
+          if i < part[p].queue[k].count & !isundefined(part[p].queue[k].entry[i].record_seq) then
+            part[p].queue[k].entry[i].record_seq := (part[p].queue[k].entry[i].record_seq + SEQ_RANGE - EPOCH) % SEQ_RANGE;
+          end;
+        end;
+      end;
+    end;
     part[p].bucket[t.rid] := part[p].bucket[t.rid] - 1;
     for k: class_t do
       for i: 0..QUEUE_DEPTH-1 do
@@ -203,6 +238,14 @@ begin
           end;
         end;
       end;
+    end;
+  else
+    if part[p].age_count[c][2] > 0 then
+      part[p].age_count[c][2] := part[p].age_count[c][2] - 1;
+    elsif part[p].age_count[c][1] > 0 then
+      part[p].age_count[c][1] := part[p].age_count[c][1] - 1;
+    else
+      part[p].age_count[c][0] := part[p].age_count[c][0] - 1;
     end;
   end;
 end;
@@ -242,6 +285,7 @@ begin
       else
         t.record_seq := part[p].enq_seq;
         t.ahead := part[p].queue[0].count;
+        part[p].age_count[c][0] := part[p].age_count[c][0] + 1;
       end;
       part[p].queue[c].entry[part[p].queue[c].count] := t;
       part[p].queue[c].count := part[p].queue[c].count + 1;
@@ -274,6 +318,11 @@ begin
     part[p].enq_seq := 0;
     part[p].dep_seq := 0;
     part[p].contained := false;
+    for k: ordered_t do
+      for a: age_t do
+        part[p].age_count[k][a] := 0;
+      end;
+    end;
     for r: rid_t do
       part[p].bucket[r] := 0;
       host[p].outstanding[r] := false;
@@ -473,3 +522,21 @@ invariant "posted counters match the queue"
     & part[p].bucket[0] + part[p].bucket[1] = part[p].queue[0].count
   end;
 
+invariant "age counts cover the queue"
+  forall p: port_t do forall c: ordered_t do
+    part[p].age_count[c][0] + part[p].age_count[c][1] + part[p].age_count[c][2] = part[p].queue[c].count
+  end end;
+
+-- ORDER COMPARE
+-- The grant check only sees a compare that lets a head pass. A head held by posted TLPs that
+-- arrived after it is never granted, so the compare is also checked in every state.
+
+invariant "an aged head has no earlier posted TLP"
+  forall p: port_t do forall c: ordered_t do
+    part[p].age_count[c][2] != 0 -> part[p].queue[c].entry[0].ahead = 0
+  end end;
+
+invariant "a head waits only for earlier posted TLPs"
+  forall p: port_t do forall c: ordered_t do
+    (part[p].queue[c].count > 0 & part[p].queue[c].entry[0].ahead = 0) -> !posted_remain(p, c)
+  end end;
