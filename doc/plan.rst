@@ -19,7 +19,7 @@ Each port has its own hardened partition, ``ntb_port``, placed four times at the
 =========  ============================  ==========================  ==================================
 level      instances                     cells (estimate)            macros
 =========  ============================  ==========================  ==================================
-partition  ``u_port0`` to ``u_port3``    about 70,000 each at 8      16 ``fakeregfile_128x64`` (data),
+partition  ``u_port0`` to ``u_port3``    about 81,000 each at 8      16 ``fakeregfile_128x64`` (data),
                                          domains                     1 ``fakeram_256x128`` (headers),
                                                                      1 ``fakeregfile_128x64`` (links)
 top        ``ntb_top``                   about 16,600 of its own     4 ``fakeram_256x64`` (address
@@ -44,8 +44,10 @@ DOMAINS  cells           flip-flops
 ``DOMAINS`` is 8 (``ntb_pkg``). At 8 domains the partition has 36% fewer cells than at 16, against the
 40% of the estimate. Full and half adders were later barred from synthesis, because their ripple
 chains of a single drive strength left the quota counters late, and the partition then came to 72,291
-cells. The planned size is therefore about 70,000 cells for each partition and about 16,600 for the
-top's own logic, which is below its estimate because the plan took no egress FIFO. The first synthesis
+cells. The ordering compare, the timer of each queue and the pool counts of each queue later took it
+to 81,216 cells with 18,764 flip-flops. The planned size is therefore about 81,000 cells for each
+partition and about 16,600 for the top's own logic, which is below its estimate because the plan took
+no egress FIFO. The first synthesis
 is recorded in the run records (First synthesis and the choice of DOMAINS).
 
 Domains 8 to 15 have no windows, quotas, credit counters or queues. A completion whose requester ID
@@ -515,10 +517,12 @@ final netlist.
 Partition floorplan
 -------------------
 
-The partition is a 1.6:1 rectangle at 66% starting utilization, counted over the whole outline with
-macros and scan flip-flops included. The floorplan stage derives the outline from the synthesized
-netlist, counting every flip-flop at the area of its scan twin, so the outline follows the netlist.
-It was planned from the estimate below.
+The partition is a 1.6:1 rectangle, sized for 66% starting utilization counted over the whole outline
+with macros and scan flip-flops included. The outline was derived from the synthesized netlist,
+counting every flip-flop at the area of its scan twin, and has been fixed since RTL freeze at
+212.22 x 133.38 um, the specification's die area limit. The larger netlist of the ordering,
+containment and pool repairs starts at 69.8% in it (13,048 um2 of cells with scan twins and 6,180 um2
+of macros over a core of 210.06 x 131.22 um). It was planned from the estimate below.
 
 =============================================  ===========
 item                                           um2

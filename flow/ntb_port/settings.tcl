@@ -15,7 +15,7 @@ set bank_channel 10.8                         ;# pin channel shared by two lane 
 set bank_back_gap 2.16
 set bank_north_gap 5.4                        ;# egress boundary registers above the banks
 set macro_halo 1.08
-set channel_density 60                        ;# percent, keeps room for hold buffers
+set channel_density 30                        ;# percent, keeps room for hold buffers
 
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R
