@@ -95,7 +95,8 @@ proc read_record {path} {
 
 # CHAIN TRACE
 # Walks back from a scan output to a scan input port through buffers,
-# inverters, scan flip-flops (SI to QN) and the chains of block instances.
+# inverters (the clock inverters too, which the repair may take as a data
+# buffer), scan flip-flops (SI to QN) and the chains of block instances.
 # Returns {start inverted names} or fails with the place of the break.
 proc trace_chain {prefix net} {
   upvar #0 ${prefix}_driver driver ${prefix}_cell cell ${prefix}_pins pins
@@ -122,7 +123,7 @@ proc trace_chain {prefix net} {
     set master $cell($name)
     if {[regexp {^(BUF|HB)} $master] && $pin eq "Y"} {
       set net [dict get $pins($name) A]
-    } elseif {[regexp {^INV} $master] && $pin eq "Y"} {
+    } elseif {[regexp {^(INV|CKINVDC)} $master] && $pin eq "Y"} {
       set inverted [expr {!$inverted}]
       set net [dict get $pins($name) A]
     } elseif {[regexp {^SDF} $master] && $pin eq "QN"} {
