@@ -57,3 +57,7 @@ r19b,2026-12-25,ntb_top,24f0ad9,routed repair,8,16746,7067,,,,,0,,trial as r19a 
 r19c,2026-12-25,ntb_top,b5a7eb5,routed repair,8,16746,7067,,13.6,0,12.8,0,,trial as r19 with no hold repair in the first routed repair pass (test controls free); flat setup -12.4 on 14 egress outputs; the remaining output hold buffers come from the shift-mode pass; not adopted
 r20a,2026-12-26,ntb_top,3b4fccf,routed repair,8,16746,7067,,,,,0,,trial on r18's views from r19's clock-tree stage with -hold_missed_only in every hold repair of the top; hold buffers 1833 (repair stage) and 2428 (routing stage) against 3615 and 7210; flat setup -14.7 on 13 egress outputs of u_xlate1; not adopted alone (run record Hold buffers at the top's ports)
 r20,2026-12-26,ntb_top,3b4fccf,routed repair,8,16746,7067,121904,19.2,0,10.1,0,0,on r18's views; as r20a and the 1896 hold buffers that serve one output port alone taken out after the routed clock balance (111 put back; 358 in the shift pass); 3178 HB cells against 15790; flat setup +7.2 (SS) and hold +7.1 (FF); top skew 16.8/11.2; pair +0.9/-1.9; partition insertion 9.7/15.8 (layout report); sign-off setup +20.1 and hold +6.7; release 1.1 (run record Hold buffers at the top's ports)
+r21a,2026-12-26,ntb_port,20dd5bf,routed repair,8,81216,18764,20949,5.6,0,10.1,0,0,RTL of the ordering containment and pool repairs in the flow of r18; outline derived at 66%: die 218.05 x 137.16 um (29908 um2) past the die area limit of 28310; not adopted (run record Repairs of ordering containment and pools)
+r21b,2026-12-26,ntb_port,b8643c8,global route,8,81216,18764,20736,,,,6316,,outline frozen at 212.22 x 133.38 um (69.8% start) with bank channels at 60% logic; global route overflow up to 308% beside the upper bank of lane 3 (6316 gcell edges short); stopped
+r21c,2026-12-26,ntb_port,b8643c8,global route,8,81216,18764,,,,,6436,,as r21b with bank channels at 45%; overflow up to 420% at the same place (6436 gcell edges short); stopped
+r21,2026-12-26,ntb_port,2da0260,routed repair,8,81216,18764,20813,15.3,0,10.1,0,0,as r21b with bank channels at 30%; routing stage +12.3/+8.9 on estimates; skew 14.5/18.9 (layout report); utilization 75.0% of the core after the routed repair
