@@ -61,3 +61,4 @@ r21a,2026-12-26,ntb_port,20dd5bf,routed repair,8,81216,18764,20949,5.6,0,10.1,0,
 r21b,2026-12-26,ntb_port,b8643c8,global route,8,81216,18764,20736,,,,6316,,outline frozen at 212.22 x 133.38 um (69.8% start) with bank channels at 60% logic; global route overflow up to 308% beside the upper bank of lane 3 (6316 gcell edges short); stopped
 r21c,2026-12-26,ntb_port,b8643c8,global route,8,81216,18764,,,,,6436,,as r21b with bank channels at 45%; overflow up to 420% at the same place (6436 gcell edges short); stopped
 r21,2026-12-26,ntb_port,2da0260,routed repair,8,81216,18764,20813,15.3,0,10.1,0,0,as r21b with bank channels at 30%; routing stage +12.3/+8.9 on estimates; skew 14.5/18.9 (layout report); utilization 75.0% of the core after the routed repair
+r22,2026-12-26,ntb_top,2da0260,routed repair,8,16746,7067,121680,46.2,0,10.1,0,0,on r21's views; 1827 HB cells; flat setup +17.1 (SS) and hold +6.9 (FF); shift hold +5.8 (FF); top skew 15.3/9.8; pair +0.9/-0.4; partition insertion 4.5/13.8 (layout report); outline 875.07 x 194.94 um as before (run record Repairs of ordering containment and pools)
