@@ -254,8 +254,8 @@ verification notes (Results).
 Later findings
 --------------
 
-Two faults of the RTL of release 1.1 are recorded here with their cases. Both are fixed in the
-specification and the RTL.
+Two faults of the RTL of release 1.1 are recorded here with their cases, and the floorplan question
+that their repair raised. The faults are fixed in the specification and the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -281,7 +281,9 @@ specification and the RTL.
        exact (plan, Ordering).
      - ``ordering`` (a read at the head, a read queued behind another and a CplD without RO, each with
        500 to 511 or 1,023 posted TLPs leaving past it and 20 more waiting) and the queue's unit bench
-       (``tb_ntb_queue``, the same cases at the queue's ports).
+       (``tb_ntb_queue``, the same cases at the queue's ports). Before the repair all twelve held
+       TLPs of the run and all 21 cases of the unit bench were held; after it the longest wait was 10
+       cycles.
    * - R18
      - containment timer cleared by grants of another queue
      - With ``CONTAIN_TIMEOUT`` at 100, domain x gets no P egress credits while a CplD with RO to x is
@@ -293,12 +295,27 @@ specification and the RTL.
        The domain is contained when any of its queues has waited the timeout. The timers hold while
        ``tx_ready`` is low, so a port-wide stall contains no domain.
      - The containment case of ``quota`` (x contained about 100 counted cycles after its posted head
-       began to wait, its TLPs flushed, the pool credits back and y's writes through).
+       began to wait, its TLPs flushed, the pool credits back and y's writes through). Before the
+       repair x was not contained 2,015 cycles after its first write; after it, 125 cycles with two
+       status reads of 18 cycles.
+   * - R19
+     - repaired partition against the frozen outline
+     - The repairs of R17, R18 and the landing pools add 8.6% of cell area (13,048 um2 with scan twins
+       against 12,012). An outline derived at 66% is 218.05 x 137.16 um (29,908 um2), past the die
+       area limit of 28,310 um2. In the frozen outline of 212.22 x 133.38 um the netlist starts at
+       69.8%, and with 60% logic allowed in the bank channels global routing overflowed beside the
+       upper bank of lane 3 (308% of capacity).
+     - medium
+     - The outline stays frozen. The bank channels take at most 30% logic (plan, Partition
+       floorplan). The starting utilization misses the planned 66% and is listed as pending.
+     - Run r21 (run record "Repairs of ordering, containment and pools"): routed with no violation,
+       75.0% of the core after the routed repair, setup +15.3 ps and hold +10.1 ps.
 
 Open after sign-off
 -------------------
 
-No item stays open. The last two were closed after release 1.0:
+One item stays open: the partition's starting utilization of 69.8% against the planned 66% (R19),
+listed as pending with its figure. The last two items before it were closed after release 1.0:
 
 =====================================  ==========================================================  =====
 item                                   closed by                                                   run
