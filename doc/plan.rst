@@ -561,8 +561,9 @@ The macros' pins lie on M4 along their west edge. Lane columns are mirrored in p
 MY, so that two pin edges face each other across one channel, and each lane's read mux sits in its
 channel. Macros are placed R0 or MY only, which keeps their pins on M4. A channel holds the lane
 mux and about five hold buffers on each macro input of its two edges. Each channel is 10.8 um wide
-and carries a partial placement blockage of 60%, which keeps room for the hold buffers that are added
-after the clock tree.
+and takes at most 30% logic, which keeps room for the hold buffers that are added after the clock
+tree and keeps the other units' logic out of the channels, whose wires would crowd the banks' pin
+edges.
 
 Pins are on M3 and M5. ``rx`` and ``crd`` go on the south edge. ``tx``, ``tx_crd``, the lookup group,
 the configuration bus and the test pins go on the north edge, with ``clk`` at the north centre. The
@@ -643,7 +644,8 @@ on the balanced partition's views with the balance at 4 ps and four rounds (6 ps
 left 20.3 ps at SS there), the top's skew is 17.7 ps at SS and 13.0 ps at FF, ``aclk`` is -0.1 and
 -2.5 ps from the ``clk`` mean, and the partitions' registers lie within 9.2 and 15.5 ps of the top's. On
 run r20 of release 1.1 the layout report gives 16.8 ps at SS and 11.2 ps at FF for the top's skew,
-0.9 and -1.9 ps for ``aclk``, and 9.7 and 15.8 ps for the partitions. On r17 flat timing puts
+0.9 and -1.9 ps for ``aclk``, and 9.7 and 15.8 ps for the partitions, and on run r22 15.3 and 9.8 ps,
+0.9 and -0.4 ps, and 4.5 and 13.8 ps. On r17 flat timing puts
 the partitions' registers at 647.7 to 649.5 ps and the top's at 654.1 ps at SS (run record "Clock
 balance on extracted wires").
 
@@ -864,33 +866,32 @@ clock-path slew               checked at every corner where a             requir
 No constraint file sets a clock-path slew limit yet, so the report prints the largest slew on the
 tree and the clock nets that carry it without judging them.
 
-The report was run on the final layouts of runs r18 (partition) and r20 (top) of release 1.1, in
-its release sign-off. Times are late arrivals in ps, apart from the partition insertion, which is midway
-between early and late.
+The report was run on the final layouts of runs r21 (partition) and r22 (top), the first of the RTL
+with the ordering, containment and pool repairs. Times are late arrivals in ps, apart from the
+partition insertion, which is midway between early and late.
 
 =============================================  ==========================  ==========================
 figure                                         ``ntb_port``                ``ntb_top``
 =============================================  ==========================  ==========================
 die                                            212.22 x 133.38 um, 1.59:1  875.07 x 194.94 um, 4.49:1
-logic cells, LVT share of them                 89,033, 8.9%                27,711, 8.0%
+logic cells, LVT share of them                 99,957, 9.1%                24,576, 9.4%
 SLVT instances                                 0                           0
-logic cells and macros over the core           70.6%                       72.3%
-cells over the core less macros and halos      67.4%                       9.5%
+logic cells and macros over the core           75.0%                       72.1%
+cells over the core less macros and halos      73.6%                       9.0%
 narrowest SRAM pin channel                     10.76 um                    10.77 um
 channels between partitions                                                7.81 um
-``clk`` skew at SS, FF                         16.3, 16.3                  16.8, 11.2
-``clk`` flip-flop mean at SS, FF               399.1, 210.5                691.1, 368.8
-``aclk`` against ``clk`` at SS, FF                                         0.9, -1.9
-partition insertion offset at SS, FF                                       9.7, 15.8
-largest clock slew at SS                       104.1                       73.6
+``clk`` skew at SS, FF                         14.5, 18.9                  15.3, 9.8
+``clk`` flip-flop mean at SS, FF               382.3, 201.9                659.5, 351.2
+``aclk`` against ``clk`` at SS, FF                                         0.9, -0.4
+partition insertion offset at SS, FF                                       4.5, 13.8
+largest clock slew at SS                       76.2                        64.9
 =============================================  ==========================  ==========================
 
 Every bar of the report is met at both levels. The partition's skew, 48.5 ps at SS and 30.5 ps at
 FF on run r15, is closed by the stray-register stage and the clock balance of the routed repair
-(Partition clock structure); the partition's largest clock slew rose from 86.4 ps on r15 to
-104.1 ps at the input of one leaf buffer, against the Liberty limit that sign-off's electrical check
-holds. The top's logic cells fell from 40,489 on r19 to 27,711 on r20 as its hold repair stopped
-padding the egress outputs (Hold repair at the top), which also closed flat timing.
+(Partition clock structure). The top's logic cells fell from 40,489 on r19 to 27,711 on r20 as its
+hold repair stopped padding the egress outputs (Hold repair at the top), which also closed flat
+timing, and to 24,576 on r22 with 1,827 hold buffers.
 
 On run r05 the same report found 349 ps of skew in the partition, where one leaf carried 8 SRAM
 clock pins at 898 ps of slew. The SRAM clock pins now stay on the tree (Clock trees).

@@ -717,27 +717,29 @@ the ``aclk`` port (``tests/cases/flat_timing_bad.sdc``) and passes only when the
 Results
 ~~~~~~~
 
-The layouts are those of runs r18 (partition) and r20 (top) of release 1.1, written out by the final
-stage of the release build. The kit has one set of extraction rules, so both corners read the same
+The layouts are those of runs r21 (partition) and r22 (top), written out by the final stage of the
+build at 8 threads. The kit has one set of extraction rules, so both corners read the same
 parasitics. Every driver with a load was annotated, and the 46 drivers without parasitics are unused
-read data bits of the link register file and the LUTs. Each session took 31 to 37 s and up to 2.3 GB
+read data bits of the link register file and the LUTs. Each session took 11 to 14 s and up to 2.5 GB
 at 4 threads.
 
 ==========  ======  ==============  ==============  =========  ==============  ==============  =========
 mode        corner  setup WNS (ps)  setup TNS (ps)  endpoints  hold WNS (ps)   hold TNS (ps)   endpoints
 ==========  ======  ==============  ==============  =========  ==============  ==============  =========
-func        SS      7.2             0               0          25.2            0               0
-func        FF      200.0           0               0          7.1             0               0
-scan_shift  SS      6,416.8         0               0          25.2            0               0
-scan_shift  FF      6,665.9         0               0          8.1             0               0
+func        SS      17.1            0               0          29.4            0               0
+func        FF      225.6           0               0          6.9             0               0
+scan_shift  SS      6,471.1         0               0          21.3            0               0
+scan_shift  FF      6,720.0         0               0          5.8             0               0
 ==========  ======  ==============  ==============  =========  ==============  ==============  =========
 
-The worst setup path starts and ends in one partition (``u_port1/u_admit.data_used[17]``, +7.2 ps at
-SS). The worst hold is on the top's egress outputs (``tx0_data[320]``, +7.1 ps at FF). On run r19
-the same check missed setup at SS by 26.0 ps on 183 egress outputs, each launched by a translator
-register through hold buffers that the top's routing stage had put in against the tree before the
-routed clock balance; run r20 fits those buffers to the balanced tree (run record "Hold buffers at
-the top's ports").
+The worst setup path starts and ends in one partition (``u_admit.release_beats_q[1]`` to
+``u_admit.pool_data_held[119]``, the pool-first release, +17.1 ps at SS in three of the four). The
+worst hold is on the top's egress outputs (``tx3_hdr[81]``, +6.9 ps at FF in the functional mode and
++5.8 ps in shift). On run r20 of release 1.1 the check gave setup +7.2 ps at SS and hold +7.1 ps
+(functional) and +8.1 ps (shift) at FF. On run r19 it missed setup at SS by 26.0 ps on 183 egress
+outputs, each launched by a translator register through hold buffers that the top's routing stage
+had put in against the tree before the routed clock balance; run r20 fits those buffers to the
+balanced tree (run record "Hold buffers at the top's ports").
 
 On run r17 (release 1.0) the check passed with setup +6.9 ps at SS and hold +9.7 ps at FF, and the
 clock arrivals below were measured there.
