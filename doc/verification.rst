@@ -61,17 +61,22 @@ route          Every domain and kind from every port, 3DW and 4DW, partial      
                lowest window wins, every discard reason and its counter,
                completions to domains beyond ``DOMAINS``, 512-byte TLPs and
                528-byte, 516-byte and 576-byte TLPs.
-ordering       RO read behind a stalled write, a read behind two writes of its  R1, R2, R3, R17,
-               requester, IDO reads of the same and of another requester, IDO   counter range, hash
-               reads whose requester IDs differ in bits that the hash folds     buckets, posted
-               together, IDO and RO completions, a read behind 17 stalled       backlog
+ordering       A read in every domain of every port held while 1,015 to 1,023   R1, R2, R3, R17,
+               later writes leave, a read behind a stalled write in every       counter range, hash
+               domain 520 writes after a read of the domain left, nine times a  buckets, posted
+               read behind 36 writes in one domain per port (below), RO read    backlog, entry ages
+               behind a stalled write, a read behind two writes of its
+               requester, IDO reads of the same and of another requester, IDO
+               reads whose requester IDs differ in bits that the hash folds
+               together, IDO and RO completions, a read behind 17 stalled
                writes and IDO reads after departures on one stalled posted
                queue per port, a read held while 1,000 posted TLPs leave,
                reads and completions held by their own credits while 500 to
                1,023 later writes leave (below), multi-beat TLPs to domains
                that drain at different rates.
-quota          Reset quotas, a stalled domain filling quota and pool with the   R4, R5, R18, stalled
-               credit split predicted, containment after the timeout, release   domain, tx_ready
+quota          Reset quotas, containment of every domain and class on every     R4, R5, R18, stalled
+               port (below), a stalled domain filling quota and pool with the   domain, tx_ready
+               credit split predicted, containment after the timeout, release
                ignored during the flush, contained discards, release after      stall, lowered quota,
                drain, a second containment with other domains flowing, a        pool charge returned
                5,000-cycle ``tx_ready`` stall, a lowered and a raised           first, free list with
@@ -131,6 +136,41 @@ later writes, rotated so that each kind meets every count, and ``CONTAIN_TIMEOUT
 On the RTL before the fix all twelve held TLPs stayed (``port 0: read 1 did not leave within 50 cycles
 of its credit, with 500 later writes gone``). On the fixed RTL the longest wait was 10 cycles
 (``FIGURE late_writes_wait_cycles``). The case adds about 7,000 cycles to the run.
+
+The ordering run starts with a case in which every domain of every port holds a read for its
+non-posted credits while later one-beat writes of its domain leave, 1,015 to 1,023 of them by domain
+and port. Nine more writes of each domain then wait in the buffer, within the 80 one-beat writes that
+the posted pool and the reset quotas of eight domains hold. The departure count therefore ends 1 to 9
+short of each read's record modulo 1,024, which lies within the backlog, so only the entry's age
+shows that no earlier write is left. The reads then get their credits together and must all leave
+within 50 cycles. The longest wait was 24 cycles (``FIGURE long_wait_read_cycles``), as the eight
+reads of a port leave one after another. The four ports run together. Every queue of the run starts
+without egress credits, and the credits of the run's own set-up are given when the case ends. The
+case adds 16,245 cycles to the run in Verilator (44,701 against 28,456).
+
+Next, every domain of every port sends a read that leaves at once on its credit, and then 520
+one-beat writes, more than two epochs of 256 posted departures. Each domain then queues a write
+without posted credits and a read behind it with its credit. The read must stay queued until the
+write has left and must then leave within 50 cycles. After that one domain per port (7 on port 0, 0
+to 2 on the others) gets the 16 header entries that the reset quotas leave free on its posted quota,
+and nine times over 36 one-beat writes wait without posted credits with a read behind them. The read
+must stay queued, and once its credits come it must leave within 50 cycles of the last write. Each
+round takes the domain's posted backlog from 36 through 32 to zero. The longest wait after the last
+write was 16 cycles (``FIGURE young_read_wait_cycles``). The case adds 10,937 cycles to the run in
+Verilator (55,638 against 44,701) and 10,931 in the simulator (55,995 against 45,064).
+
+The quota run starts with the containment of every queue. On the four ports at once
+``CONTAIN_TIMEOUT`` is 100 and, one class after the other, a one-beat TLP of that class goes to every
+domain, which has no egress credits of the class. The bench reads ``CONTAIN_STATUS`` of the four ports
+in turn until every domain is contained. A read that finds a domain's bit set must end at least 100
+cycles after the bench sampled the TLP's sop beat, and a read that finds it clear must start no later
+than 118 cycles after it. These are the limits of the interface specification with 8 cycles for
+admission after the last beat and 2 for the bench's sampling. Every TLP must then be flushed, the
+pools must come back to the transaction layer, the release must clear the status, and a second TLP
+to each domain must leave on its credit. The latest read that found a bit clear started 97 cycles
+after the sop beat (``FIGURE contain_every_queue_clear_cycles``). Each port is read only once in four
+status reads, so a bit set late by less than that interval can go unseen. The case adds 2,312 cycles
+to the run in Verilator (15,070 against 12,758).
 
 At the end of the quota run ``CONTAIN_TIMEOUT`` of port 3 is 100 and domain 2 gets no posted credits.
 Its 24 one-beat writes take its header quota and the posted header pool, so four writes to domain 6
@@ -303,6 +343,48 @@ pins while software keeps the rules of the interface specification, so both stay
 Each of them was put by hand into a copy of the RTL, the stuck bit in all four ports, and the eleven
 runs were run in the simulator. Every run passed, as the arguments predict.
 
+A later draw of the top's mutant check, over the four ports, left three survivors in control logic
+besides bit 95:
+
+- 92, the end of an epoch of 256 posted departures stuck at 0 in the queues of port 1. No entry is
+  aged, and a request that watches 1,024 less the backlog or more posted departures takes them for
+  earlier writes.
+- 101, bit 4 of one queue's containment timer stuck at 0 in port 1. The timer never passes 15, so it
+  never reaches ``CONTAIN_TIMEOUT``.
+- 105, the contained bit of domain 6 inverted in the wait term of port 2's admission. The domain's
+  timers never start, so it is never contained.
+
+Each was put by hand into a copy of the RTL, behind a parameter that only the named port's instance
+sets. For 92 we took the compare of every domain of port 1 and, since the loop gives each domain its
+own compare, that of domain 0 and of domain 5 alone, and of domain 7 of port 3. For 101 we took
+queues 0, 13 and 23 (posted of domain 0, non-posted of domain 4 and completion of domain 7). Before
+the two cases the bench passed all eleven runs on the copies of 101, of 105 and of 92 in domain 5. Its
+ordering run failed on 92 in every domain and in domain 0, on the completion of port 1 held past 1,023
+writes, because the earlier long case holds only domain 0. The survivor is therefore most likely the
+compare of one other domain. With the two cases every copy fails in the simulator, and the clean RTL
+passes all eleven runs in both simulators:
+
+=============================  ========  ==============================================================
+copy                           run       first failure
+=============================  ========  ==============================================================
+92, every domain of port 1     ordering  ``port 1 domain 0: read did not leave within 50 cycles of its
+                                         credit, with 1022 later writes gone`` (cycle 20,422), and the
+                                         seven other domains
+92, domain 0 of port 1         ordering  the same for domain 0 alone (cycle 20,422), then the completion
+                                         of the later case (cycle 31,183)
+92, domain 5 of port 1         ordering  the same for domain 5 with 1017 writes (cycle 20,422)
+92, domain 7 of port 3         ordering  the same for port 3, domain 7 with 1022 writes (cycle 20,426)
+101, queue 0 of port 1         quota     ``port 1 domain 0: not contained 863 cycles after its posted
+                                         TLP crossed`` (cycle 4,709)
+101, queue 13 of port 1        quota     the same for domain 4 and its non-posted TLP (cycle 5,295)
+101, queue 23 of port 1        quota     the same for domain 7 and its completion (cycle 5,881)
+105, domain 6 of port 2        quota     ``port 2 domain 6: not contained 853 cycles after its posted
+                                         TLP crossed`` (cycle 4,709), and for the other two classes
+=============================  ========  ==============================================================
+
+The copies were run in the simulator only. The sign-off mutant check has not been run with these
+cases. Survivor 20 (bit 95) remains, for the reason given above.
+
 Mutants of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -407,6 +489,48 @@ both simulators, as the arguments predict:
 With the two cases the sign-off bench check of the top passed all eleven runs, in 13.6 s of run time
 together, and the eleven runs also pass in the simulator. The sign-off mutant check has not been run
 with them.
+
+A later draw of the partition's check left 19 and 96 again, both in control logic, and besides them
+22 (the start spacing in ``rx``), 29 (bit 8 of a bucket decrement), 98 (the one-entry count of queue
+6) and 99 (the flush end of a beat), which stay for the reasons given above. The case of the young
+requests in the ordering run was written for the first two:
+
+- 19, ``aged == 9'd0`` stuck at 0 where a grant of queue 22 (domain 7, non-posted) is taken off the
+  current epoch's count. A grant with the older and previous counts at zero then takes its entry off
+  no count, so the counts exceed the queue's entries, and two epochs later a young request reads as
+  aged and passes the earlier posted TLPs of its domain.
+- 96, bit 5 of the posted backlog decrement stuck at 1. The case of the read held while 1,000 later
+  writes leave caught it while departures were counted in 9 bits. With 10-bit counts and entry ages
+  that read is aged when its credit comes and leaves whatever the backlog says. A request that is not
+  aged has seen at most 512 later posted departures, so its distance is at least 512 and exceeds every
+  9-bit backlog, and the fault can no longer hold a request whose earlier posted TLPs have left. It
+  adds 32 whenever a decrement gives a count with bit 5 clear. The count runs 32 high from the first
+  departure at a backlog of 1 and gains 64 with every backlog that rises above 32 and drains. After
+  at most eight such rounds it wraps when the backlog next passes 32, and a request queued then sees
+  fewer earlier posted TLPs than there are and passes them.
+
+Each fault was put into a copy of ``ntb_queue`` by hand. The module is shared by the four ports, so
+the copy of 19 holds the fault in queue 22 of every port and that of 96 in every domain of every port.
+On both copies the bench before the case passed the ordering run (45,064 cycles). With the case both
+fail in the simulator, on all four ports:
+
+=======  ========  ================================================================================
+copy     run       first failure
+=======  ========  ================================================================================
+19       ordering  ``port 0 domain 7: non-posted TLP 49610 passed earlier posted TLP 49609`` from the
+                   model, and ``read behind a stalled write two epochs after a read left: 1 posted
+                   and 0 others queued, expected 1 and 1`` (cycle 29,210). The age total assertion
+                   fails from cycle 20,741, when the first read of domain 7 is granted. It also
+                   fails in the workload run, which the bench passes.
+96       ordering  ``port 0 domain 7: non-posted TLP 50731 passed earlier posted TLP 50695`` from the
+                   model, and ``read behind 36 stalled writes in round 7: 36 posted and 0 others
+                   queued, expected 36 and 1`` (cycle 31,118)
+=======  ========  ================================================================================
+
+The 50-cycle limit after the last write never failed on the copy of 96, as the argument above
+predicts. On the clean RTL the eleven runs pass in the simulator and in Verilator 5.046
+(``--binary --timing``). The copies were run in the simulator only, and the sign-off mutant check
+has not been run with the case.
 
 Code coverage
 -------------

@@ -1672,9 +1672,299 @@ module ntb_tb;
     $display("FIGURE late_writes_wait_cycles %0d", late_wait_max);
   endtask
 
+  // CREDITS HELD FOR THE FIRST CASE
+  // Runs whose first case needs every queue without egress credits start that way, and the credits
+  // of their own set-up are given once that case is done.
+  int saved_init_hdr[PORTS][DOMAINS][CLASSES];
+  int saved_init_data[PORTS][DOMAINS][CLASSES];
+  bit saved_hold[PORTS][DOMAINS][CLASSES];
+
+  function automatic void hold_every_queue();
+    for (int p = 0; p < PORTS; p++)
+      for (int d = 0; d < DOMAINS; d++)
+        for (int c = 0; c < CLASSES; c++) begin
+          saved_init_hdr[p][d][c] = ec_init_hdr[p][d][c];
+          saved_init_data[p][d][c] = ec_init_data[p][d][c];
+          saved_hold[p][d][c] = ec_hold[p][d][c];
+          stall_queue(p, d, c);
+        end
+  endfunction
+
+  function automatic void restore_credits();
+    for (int p = 0; p < PORTS; p++)
+      for (int d = 0; d < DOMAINS; d++)
+        for (int c = 0; c < CLASSES; c++) begin
+          ec_init_hdr[p][d][c] = saved_init_hdr[p][d][c];
+          ec_init_data[p][d][c] = saved_init_data[p][d][c];
+          ec_hold[p][d][c] = saved_hold[p][d][c];
+          if (!saved_hold[p][d][c])
+            give_credit(p, d, c, saved_init_hdr[p][d][c], saved_init_data[p][d][c]);
+        end
+  endfunction
+
+  // LONG WAIT IN EVERY DOMAIN
+  // A read of every domain waits for its non-posted credits while 1,015 to 1,023 later writes of its
+  // domain leave and nine more wait. The departure count then ends 1 to 9 short of the read's record
+  // modulo 1,024, within the backlog, so only the age of the read tells that no earlier write is left.
+  localparam int LONG_BATCH = 100;
+  int long_wait_max;
+
+  function automatic int long_waiting();
+    int room;
+    room = (POOL_HEADERS_P + DOMAINS * reset_header_quota()) / DOMAINS;
+    return (room > 9) ? 9 : room;
+  endfunction
+
+  task automatic long_wait_port(input int p);
+    int count[DOMAINS];
+    int sent[DOMAINS];
+    int waiting;
+    int batch;
+    int guard;
+    int waited;
+    bit more;
+    bit held;
+    waiting = long_waiting();
+    for (int d = 0; d < DOMAINS; d++) begin
+      count[d] = 1023 - (d + p) % waiting;
+      sent[d] = 0;
+      send(make_read(p, d, 0, d % 4, 16));
+    end
+
+    // batches stay within the switch core's 255 outstanding header credits
+    do begin
+      more = 0;
+      for (int i = 0; i < LONG_BATCH; i++)
+        for (int d = 0; d < DOMAINS; d++)
+          if (sent[d] + i < count[d])
+            send(make_write(p, d, i % 2, (sent[d] + i) % 4, 16));
+      for (int d = 0; d < DOMAINS; d++) begin
+        batch = (count[d] - sent[d] > LONG_BATCH) ? LONG_BATCH : count[d] - sent[d];
+        give_credit(p, d, CLASS_P, batch, batch);
+        sent[d] += batch;
+        if (sent[d] < count[d])
+          more = 1;
+      end
+      guard = 0;
+      held = 1;
+      while (held) begin
+        held = rx_queue[p].size() != 0 || rx_current[p] != null;
+        for (int d = 0; d < DOMAINS; d++)
+          if (model.expected[p][d][CLASS_P].size() != 0)
+            held = 1;
+        if (held) begin
+          @(negedge clk);
+          guard++;
+          if (guard > 4000) begin
+            fail($sformatf("port %0d: posted TLPs behind the held reads did not leave", p));
+            break;
+          end
+        end
+      end
+    end while (more);
+
+    for (int i = 0; i < waiting; i++)
+      for (int d = 0; d < DOMAINS; d++)
+        send(make_write(p, d, i % 2, i % 4, 16));
+    wait_ingress_empty(p);
+    wait_cycles(60);
+    for (int d = 0; d < DOMAINS; d++) begin
+      if (model.expected[p][d][CLASS_NP].size() != 1)
+        fail($sformatf("port %0d domain %0d: a read left without egress credits", p, d));
+      give_credit(p, d, CLASS_NP, 1, 0);
+    end
+
+    // every read must leave soon after its credit
+    waited = 0;
+    held = 1;
+    while (held && waited < LATE_WAIT_LIMIT) begin
+      @(negedge clk);
+      waited++;
+      held = 0;
+      for (int d = 0; d < DOMAINS; d++)
+        if (model.expected[p][d][CLASS_NP].size() != 0)
+          held = 1;
+    end
+    for (int d = 0; d < DOMAINS; d++)
+      if (model.expected[p][d][CLASS_NP].size() != 0)
+        fail($sformatf("port %0d domain %0d: read did not leave within %0d cycles of its credit, with %0d later %s",
+                       p, d, LATE_WAIT_LIMIT, count[d], "writes gone"));
+    if (!held && waited > long_wait_max)
+      long_wait_max = waited;
+
+    for (int d = 0; d < DOMAINS; d++)
+      give_credit(p, d, CLASS_P, waiting, waiting);
+    wait_port_drained(p, 3000);
+  endtask
+
+  task automatic long_wait_every_domain();
+    for (int p = 0; p < PORTS; p++)
+      set_timeout(p, 16'hFFFF);
+    long_wait_max = 0;
+    fork
+      long_wait_port(0);
+      long_wait_port(1);
+      long_wait_port(2);
+      long_wait_port(3);
+    join
+    for (int p = 0; p < PORTS; p++)
+      set_timeout(p, 4096);
+    $display("FIGURE long_wait_read_cycles %0d", long_wait_max);
+  endtask
+
+  // YOUNG REQUESTS AFTER TWO EPOCHS
+  // Every domain sends a read that leaves at once, then 520 posted TLPs, more than two epochs of 256
+  // departures, before a read waits behind a stalled write. One domain per port then queues 36 writes
+  // and a read behind them nine times. Each drain takes the backlog from above 32 to zero, and nine
+  // rounds are enough for a backlog count that gains 64 a round to wrap past 511 once.
+  localparam int EPOCH_WRITES = 520;
+  localparam int BACKLOG_WRITES = 36;
+  localparam int BACKLOG_ROUNDS = 9;
+  int young_wait_max;
+
+  function automatic int backlog_domain(input int p);
+    return (DOMAINS - 1 + p) % DOMAINS;
+  endfunction
+
+  task automatic wait_posted_left(input int p, input int limit, input string what);
+    int guard;
+    bit held;
+    guard = 0;
+    held = 1;
+    while (held) begin
+      held = rx_queue[p].size() != 0 || rx_current[p] != null;
+      for (int d = 0; d < DOMAINS; d++)
+        if (model.expected[p][d][CLASS_P].size() != 0)
+          held = 1;
+      if (held) begin
+        @(negedge clk);
+        guard++;
+        if (guard > limit) begin
+          fail($sformatf("port %0d: posted TLPs %s did not leave", p, what));
+          return;
+        end
+      end
+    end
+  endtask
+
+  // Returns the cycles until no read of the domains in the mask is queued, or -1.
+  task automatic wait_reads_left(input int p, input bit [DOMAINS-1:0] domains, output int waited);
+    bit held;
+    waited = 0;
+    held = 1;
+    while (held) begin
+      held = 0;
+      for (int d = 0; d < DOMAINS; d++)
+        if (domains[d] && model.expected[p][d][CLASS_NP].size() != 0)
+          held = 1;
+      if (held) begin
+        if (waited >= LATE_WAIT_LIMIT) begin
+          waited = -1;
+          return;
+        end
+        @(negedge clk);
+        waited++;
+      end
+    end
+  endtask
+
+  task automatic young_requests_port(input int p);
+    int sent;
+    int batch;
+    int waited;
+    int domain;
+    for (int d = 0; d < DOMAINS; d++) begin
+      send(make_read(p, d, 0, d % 4, 16));
+      give_credit(p, d, CLASS_NP, 1, 0);
+    end
+    wait_port_drained(p, 2000);
+
+    // two epochs of posted departures in every domain
+    sent = 0;
+    while (sent < EPOCH_WRITES) begin
+      batch = (EPOCH_WRITES - sent > LONG_BATCH) ? LONG_BATCH : EPOCH_WRITES - sent;
+      for (int i = 0; i < batch; i++)
+        for (int d = 0; d < DOMAINS; d++)
+          send(make_write(p, d, i % 2, (sent + i) % 4, 16));
+      for (int d = 0; d < DOMAINS; d++)
+        give_credit(p, d, CLASS_P, batch, batch);
+      wait_posted_left(p, 4000, "of the epochs");
+      sent += batch;
+    end
+
+    // a read behind a stalled write in every domain
+    for (int d = 0; d < DOMAINS; d++) begin
+      send(make_write(p, d, 0, 0, 16));
+      send(make_read(p, d, 0, 1, 16));
+      give_credit(p, d, CLASS_NP, 1, 0);
+    end
+    wait_ingress_empty(p);
+    wait_cycles(60);
+    for (int d = 0; d < DOMAINS; d++) begin
+      held_check(p, d, 1, 1, "read behind a stalled write two epochs after a read left");
+      give_credit(p, d, CLASS_P, 1, 1);
+    end
+    wait_posted_left(p, 500, "ahead of the young reads");
+    wait_reads_left(p, '1, waited);
+    if (waited < 0)
+      fail($sformatf("port %0d: young reads did not leave within %0d cycles of the last write ahead", p,
+                     LATE_WAIT_LIMIT));
+    else if (waited > young_wait_max)
+      young_wait_max = waited;
+
+    // posted backlog through 32 and back to zero, nine times
+    domain = backlog_domain(p);
+    for (int round = 0; round < BACKLOG_ROUNDS; round++) begin
+      for (int i = 0; i < BACKLOG_WRITES; i++)
+        send(make_write(p, domain, i % 2, i % 4, 16));
+      send(make_read(p, domain, 0, round % 4, 16));
+      give_credit(p, domain, CLASS_NP, 1, 0);
+      wait_ingress_empty(p);
+      wait_cycles(60);
+      held_check(p, domain, BACKLOG_WRITES, 1, $sformatf("read behind %0d stalled writes in round %0d",
+                                                          BACKLOG_WRITES, round));
+      give_credit(p, domain, CLASS_P, BACKLOG_WRITES, BACKLOG_WRITES);
+      wait_posted_left(p, 1000, "of the backlog");
+      wait_reads_left(p, DOMAINS'(1) << domain, waited);
+      if (waited < 0) begin
+        fail($sformatf("port %0d domain %0d: read of round %0d did not leave within %0d cycles of the last write ahead",
+                       p, domain, round, LATE_WAIT_LIMIT));
+        break;
+      end
+      if (waited > young_wait_max)
+        young_wait_max = waited;
+    end
+    wait_port_drained(p, 2000);
+  endtask
+
+  // The backlog domain's posted header quota takes the entries that the reset quotas leave free (16
+  // at 8 and at 16 domains), so its quota and the pool hold the 36 writes.
+  task automatic young_requests_every_domain();
+    int spare;
+    spare = ENTRIES - POOL_HEADERS_TOTAL - 3 * DOMAINS * reset_header_quota();
+    for (int p = 0; p < PORTS; p++)
+      set_quota(p, backlog_domain(p), CLASS_P, reset_header_quota() + spare, reset_data_quota(CLASS_P));
+    young_wait_max = 0;
+    fork
+      young_requests_port(0);
+      young_requests_port(1);
+      young_requests_port(2);
+      young_requests_port(3);
+    join
+    for (int p = 0; p < PORTS; p++)
+      set_quota(p, backlog_domain(p), CLASS_P, reset_header_quota(), reset_data_quota(CLASS_P));
+    $display("FIGURE young_read_wait_cycles %0d", young_wait_max);
+    restore_credits();
+    wait_cycles(40);
+  endtask
+
   task automatic test_ordering();
     tlp read;
     full_configuration();
+
+    // every domain of every port first, while no queue has egress credits
+    long_wait_every_domain();
+    young_requests_every_domain();
 
     // a relaxed-ordering read waits for the stalled write
     send(make_write(0, 2, 0, 0, 16));
@@ -1726,9 +2016,9 @@ module ntb_tb;
     hold_check(2, 1, 1, "plain completion");
     release_posted(2, 1);
 
-    // A read held by non-posted credits watches more posted departures than the 9-bit count holds.
-    // The 1,000 later writes leave the departure count 24 short of the read's record modulo 512, a
-    // distance that must not be taken for earlier writes once the backlog is empty.
+    // A read held by non-posted credits watches 1,000 later posted departures, which leave the
+    // departure count 24 short of its record modulo 1,024. By then the read is aged, and the distance
+    // must not be taken for earlier writes once the backlog is empty.
     set_timeout(0, 16'hFFFF);
     send(make_write(0, 3, 0, 0, 16));
     send(make_read(0, 3, 0, 1, 16));
@@ -1865,6 +2155,128 @@ module ntb_tb;
                      POOL_SLOTS_P - pool_used_data[CLASS_P]));
   endfunction
 
+  // CONTAINMENT OF EVERY QUEUE
+  // Every port at once, one class at a time: a TLP to every domain waits without egress credits until
+  // its domain is contained, is flushed, and after the release a second one leaves. A status read that
+  // finds the bit set must end after the earliest time allowed, and one that finds it clear must start
+  // before the latest. The latest allows the admission delay after the last beat, and the two cycles
+  // between the bench's sample of the sop beat and the edge that takes it.
+  localparam int SWEEP_TIMEOUT = 100;
+  localparam int SWEEP_LIMIT = 800;
+  localparam int SWEEP_ADMISSION = 8;
+  int sweep_latest;
+
+  function automatic tlp class_tlp(input int p, input int d, input int c);
+    if (c == CLASS_P)
+      return make_write(p, d, 0, d % 4, 16);
+    if (c == CLASS_NP)
+      return make_read(p, d, 0, d % 4, 16);
+    return make_completion(p, d, d % 4, 16);
+  endfunction
+
+  task automatic contain_every_queue();
+    string name[CLASSES] = '{"posted", "non-posted", "completion"};
+    tlp first[PORTS][DOMAINS];
+    tlp second;
+    longint seen[PORTS][DOMAINS];
+    longint clear_start[PORTS][DOMAINS];
+    longint poll_start;
+    longint sweep_start;
+    longint earliest;
+    longint latest;
+    logic [31:0] status;
+    logic [15:0] all_domains;
+    bit pending;
+    int tries;
+    all_domains = 16'((1 << DOMAINS) - 1);
+    sweep_latest = 0;
+    for (int p = 0; p < PORTS; p++)
+      set_timeout(p, SWEEP_TIMEOUT);
+
+    for (int c = 0; c < CLASSES; c++) begin
+      for (int d = 0; d < DOMAINS; d++)
+        for (int p = 0; p < PORTS; p++) begin
+          first[p][d] = class_tlp(p, d, c);
+          seen[p][d] = -1;
+          clear_start[p][d] = -1;
+          send(first[p][d]);
+        end
+
+      // poll the ports in turn until every domain is contained
+      sweep_start = cycle;
+      do begin
+        pending = 0;
+        for (int p = 0; p < PORTS; p++) begin
+          poll_start = cycle;
+          cfg_read(port_reg(p, 2), status);
+          for (int d = 0; d < DOMAINS; d++)
+            if (seen[p][d] < 0) begin
+              if (status[d] === 1'b1) begin
+                seen[p][d] = cycle;
+              end else begin
+                clear_start[p][d] = poll_start;
+                pending = 1;
+              end
+            end
+        end
+      end while (pending && cycle - sweep_start < SWEEP_LIMIT);
+
+      for (int p = 0; p < PORTS; p++)
+        for (int d = 0; d < DOMAINS; d++) begin
+          earliest = first[p][d].sent_cycle + SWEEP_TIMEOUT;
+          latest = first[p][d].sent_cycle + SWEEP_ADMISSION + SWEEP_TIMEOUT + 8 + 2;
+          if (seen[p][d] < 0) begin
+            fail($sformatf("port %0d domain %0d: not contained %0d cycles after its %s TLP crossed", p, d,
+                           cycle - first[p][d].sent_cycle, name[c]));
+            give_credit(p, d, c, 1, first[p][d].beats);
+            continue;
+          end
+          if (seen[p][d] < earliest)
+            fail($sformatf("port %0d domain %0d: contained %0d cycles after its %s TLP crossed, timeout %0d", p, d,
+                           seen[p][d] - first[p][d].sent_cycle, name[c], SWEEP_TIMEOUT));
+          if (clear_start[p][d] > latest)
+            fail($sformatf("port %0d domain %0d: not yet contained %0d cycles after its %s TLP crossed, timeout %0d",
+                           p, d, clear_start[p][d] - first[p][d].sent_cycle, name[c], SWEEP_TIMEOUT));
+          if (clear_start[p][d] - first[p][d].sent_cycle > sweep_latest)
+            sweep_latest = int'(clear_start[p][d] - first[p][d].sent_cycle);
+          model.contained[p][d] = 1;
+          model.flush_domain(p, d);
+        end
+      wait_quiet();
+      check_credits_at_rest($sformatf("after the %s flush", name[c]));
+
+      // release, then the domains take traffic again
+      for (int p = 0; p < PORTS; p++) begin
+        tries = 0;
+        do begin
+          cfg_write(port_reg(p, 3), 32'(all_domains));
+          cfg_read(port_reg(p, 2), status);
+          tries++;
+        end while ((status[15:0] & all_domains) != 16'h0 && tries < 4);
+        if (status[15:0] != 16'h0)
+          fail($sformatf("port %0d: containment status %h after the %s flush and release", p, status[15:0], name[c]));
+        for (int d = 0; d < DOMAINS; d++)
+          model.contained[p][d] = 0;
+      end
+      for (int d = 0; d < DOMAINS; d++)
+        for (int p = 0; p < PORTS; p++) begin
+          second = class_tlp(p, d, c);
+          give_credit(p, d, c, 1, second.beats);
+          send(second);
+        end
+      wait_quiet();
+    end
+
+    for (int p = 0; p < PORTS; p++) begin
+      check_discard_counters(p);
+      set_timeout(p, 4096);
+    end
+    check_credits_at_rest("after containment of every queue");
+    $display("FIGURE contain_every_queue_clear_cycles %0d", sweep_latest);
+    restore_credits();
+    wait_cycles(40);
+  endtask
+
   task automatic test_quota();
     logic [31:0] status;
     longint first_cycle;
@@ -1880,6 +2292,9 @@ module ntb_tb;
       cfg_expect(quota_reg(1, DOMAINS - 1, c),
                  {7'h0, 9'(reset_data_quota(c)), 8'h0, 8'(reset_header_quota())}, 32'h01FF_00FF);
     end
+
+    // every domain and class of every port, while no queue has egress credits
+    contain_every_queue();
 
     // a domain without egress credits fills its quotas and then the pools
     set_timeout(1, 600);
@@ -3406,6 +3821,7 @@ module ntb_tb;
           end
         for (int p = 0; p < PORTS; p++)
           stall_queue(p, held_domain[p], CLASS_P);
+        hold_every_queue();
       end
       "quota": begin
         for (int c = 0; c < CLASSES; c++)
@@ -3415,6 +3831,7 @@ module ntb_tb;
         stall_queue(0, 0, CLASS_P);
         stall_queue(3, 5, CLASS_P);
         stall_queue(3, 2, CLASS_P);
+        hold_every_queue();
       end
       "credits": stall_queue(0, 5, CLASS_P);
       "uneven": begin
