@@ -109,14 +109,14 @@ without synchronizers, and the constraints add those 20 ps to their uncertainty 
 28 ps for hold). A generator that cannot hold the pair within 20 ps calls for the block to be timed
 again with its figure.
 
-Inside the block the registers are clocked at a mean of 647.7 ps after the ``clk`` pin at SS and
-346.1 ps at FF, and the ``aclk`` registers at 652.2 ps and 346.3 ps after the ``aclk`` pin, midway
-between early and late (run r20, hand-off views of the release sign-off build). The partitions'
-registers lie within 9.7 ps (SS) and 15.8 ps (FF) of the top's own (layout report). The port budgets
+Inside the block the registers are clocked at a mean of 619.2 ps after the ``clk`` pin at SS and
+330.1 ps at FF, and the ``aclk`` registers at 622.6 ps and 331.2 ps after the ``aclk`` pin, midway
+between early and late (run r22, hand-off views of ``make handoff``). The partitions' registers lie
+within 4.5 ps (SS) and 13.8 ps (FF) of the top's own (layout report). The port budgets
 count from those mean arrivals, so the chip's clock tree must feed each clock pin of the block that
 much ahead of its partners' registers, or take the difference out of the partners' budgets. The
 hand-off constraints give the arrival of each corner as a number. The ``aclk`` registers sit 0.9 ps
-(SS) and -1.9 ps (FF) from the ``clk`` registers' late mean.
+(SS) and -0.4 ps (FF) from the ``clk`` registers' late mean (run r22, layout report).
 
 In scan shift mode (``test_mode`` and ``scan_en`` high) the tester drives the 100 MHz scan clock into
 both clock pins, and the whole block shifts on it (see Test).
@@ -235,14 +235,14 @@ The 3% static drop allowed on each rail is shared between the levels, because th
 =========  ======  =========  ==================================  ========================
 level      share   at 0.63 V  measured at sign-off (VDD, VSS)      run
 =========  ======  =========  ==================================  ========================
-partition  0.5%    3.2 mV     0.45%, 0.46%                        r18, 180.1 mW a partition
-top        2.5%    15.8 mV    2.20%, 2.08%                        r20, 779.2 mW in all
+partition  0.5%    3.2 mV     0.45%, 0.46%                        r21, 181.7 mW a partition
+top        2.5%    15.8 mV    2.22%, 2.10%                        r22, 784.5 mW in all
 =========  ======  =========  ==================================  ========================
 
 The two shares take the whole 3%, so the chip must hold each rail at the block's M9 straps, under
 every bump, at its full value (0.63 V at SS). The drop of the package and of the chip's own grid
 above the bumps is outside the block's 3% and comes out of the chip's own budget. Added worst to
-worst, the two levels give 2.65% on ``VDD`` and 2.54% on ``VSS``.
+worst, the two levels give 2.68% on ``VDD`` and 2.56% on ``VSS``.
 
 The power is that of the bench's sustained workload at SS. For the analysis each 128 x 64, 256 x 64
 and 256 x 32 macro draws 2.5 mW and each 256 x 128 macro 4 mW, on top of the power that the SRAMs'

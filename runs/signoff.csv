@@ -29,18 +29,21 @@ ntb_port,wire_length_um,676905
 ntb_top,bench_beats_after_ready_drop,5
 ntb_top,bench_completion_512_egress_beats_per_cycle,1
 ntb_top,bench_completion_512_ingress_beats_per_cycle,1
+ntb_top,bench_contain_every_queue_clear_cycles,97
 ntb_top,bench_containment_cycles,626
 ntb_top,bench_containment_with_grants_cycles,125
 ntb_top,bench_cycles,8760
 ntb_top,bench_egress_gbps,2342.8
 ntb_top,bench_ingress_gbps,2342.7
 ntb_top,bench_late_writes_wait_cycles,10
+ntb_top,bench_long_wait_read_cycles,24
 ntb_top,bench_ready_to_egress_cycles,6
 ntb_top,bench_single_queue_cycles_per_tlp,3
 ntb_top,bench_single_read_queue_cycles_per_tlp,3
 ntb_top,bench_uneven_egress_gbps,2349
 ntb_top,bench_write_512_egress_beats_per_cycle,1
 ntb_top,bench_write_512_ingress_beats_per_cycle,1
+ntb_top,bench_young_read_wait_cycles,16
 ntb_top,cell_area_um2,3976.18
 ntb_top,core_area_um2,168280
 ntb_top,die_area_um2,170586
