@@ -64,7 +64,7 @@ route          Every domain and kind from every port, 3DW and 4DW, partial      
 ordering       A read in every domain of every port held while 1,015 to 1,023   R1, R2, R3, R17,
                later writes leave, a read behind a stalled write in every       counter range, hash
                domain 520 writes after a read of the domain left, nine times a  buckets, posted
-               read behind 36 writes in one domain per port (below), RO read    backlog, entry ages
+               read behind 36 writes in every domain in turn (below), RO read   backlog, entry ages
                behind a stalled write, a read behind two writes of its
                requester, IDO reads of the same and of another requester, IDO
                reads whose requester IDs differ in bits that the hash folds
@@ -151,13 +151,16 @@ case adds 16,245 cycles to the run in Verilator (44,701 against 28,456).
 Next, every domain of every port sends a read that leaves at once on its credit, and then 520
 one-beat writes, more than two epochs of 256 posted departures. Each domain then queues a write
 without posted credits and a read behind it with its credit. The read must stay queued until the
-write has left and must then leave within 50 cycles. After that one domain per port (7 on port 0, 0
-to 2 on the others) gets the 16 header entries that the reset quotas leave free on its posted quota,
-and nine times over 36 one-beat writes wait without posted credits with a read behind them. The read
-must stay queued, and once its credits come it must leave within 50 cycles of the last write. Each
-round takes the domain's posted backlog from 36 through 32 to zero. The longest wait after the last
-write was 16 cycles (``FIGURE young_read_wait_cycles``). The case adds 10,937 cycles to the run in
-Verilator (55,638 against 44,701) and 10,931 in the simulator (55,995 against 45,064).
+write has left and must then leave within 50 cycles. After that every domain in turn gets the 16
+header entries that the reset quotas leave free on its posted quota, and nine times over 36 one-beat
+writes wait without posted credits with a read behind them. The read must stay queued, and once its
+credits come it must leave within 50 cycles of the last write. Each round takes the domain's posted
+backlog from 36 through 32 to zero. The four ports run the same domain together. Only one domain per
+port can hold the spare entries, so the domains run one after another, about 2,380 cycles each. The
+longest wait after the last write was 16 cycles (``FIGURE young_read_wait_cycles``). The case adds
+28,331 cycles to the run in Verilator (73,032 against 44,701) and 27,568 in the simulator (72,632
+against 45,064), of which the rounds in every domain rather than one per port take 17,394 and 16,637.
+The ordering run takes 5.3 s in Verilator.
 
 The quota run starts with the containment of every queue. On the four ports at once
 ``CONTAIN_TIMEOUT`` is 100 and, one class after the other, a one-beat TLP of that class goes to every
@@ -528,7 +531,29 @@ copy     run       first failure
 =======  ========  ================================================================================
 
 The 50-cycle limit after the last write never failed on the copy of 96, as the argument above
-predicts. On the clean RTL the eleven runs pass in the simulator and in Verilator 5.046
+predicts.
+
+The sign-off check puts a mutant into one place of port 0, and the decrement of 96 sits in the loop
+over domains, so the mutant is the fault of a single domain. With the rounds in domain 7 alone on
+port 0 (and domains 0 to 2 on the other ports), a fault in domains 0 to 6 of port 0 was not seen. The
+rounds now run in every domain of every port. We put the fault of 96 into three more copies of
+``ntb_queue``, each holding it in the decrement of one domain (0, 3 or 5) and so in that domain of
+every port:
+
+=========================  ==============================  ======================================
+copy of 96                 bench with one domain per port  bench with every domain
+=========================  ==============================  ======================================
+every domain               fails on all four ports         fails, every domain of every port,
+                                                           first port 0 domain 0 (cycle 31,119)
+domain 0                   fails on port 1 only            fails on all four ports (cycle 31,119)
+domain 3                   passes                          fails on all four ports (cycle 38,247)
+domain 5                   passes                          fails on all four ports (cycle 42,999)
+=========================  ==============================  ======================================
+
+Every failure is the model's report that the read passed the earlier posted TLPs of its domain,
+followed by ``read behind 36 stalled writes in round 7: 36 posted and 0 others queued, expected 36 and
+1`` for that domain. All copies fail in round 7, because every domain reaches its rounds with the
+same posted history. On the clean RTL the eleven runs pass in the simulator and in Verilator 5.046
 (``--binary --timing``). The copies were run in the simulator only, and the sign-off mutant check
 has not been run with the case.
 

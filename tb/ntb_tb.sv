@@ -1814,17 +1814,14 @@ module ntb_tb;
 
   // YOUNG REQUESTS AFTER TWO EPOCHS
   // Every domain sends a read that leaves at once, then 520 posted TLPs, more than two epochs of 256
-  // departures, before a read waits behind a stalled write. One domain per port then queues 36 writes
-  // and a read behind them nine times. Each drain takes the backlog from above 32 to zero, and nine
-  // rounds are enough for a backlog count that gains 64 a round to wrap past 511 once.
+  // departures, before a read waits behind a stalled write. Every domain in turn then queues 36 writes
+  // and a read behind them nine times, on the four ports at once. Each drain takes the backlog from
+  // above 32 to zero, and nine rounds are enough for a backlog count that gains 64 a round to wrap past
+  // 511 once.
   localparam int EPOCH_WRITES = 520;
   localparam int BACKLOG_WRITES = 36;
   localparam int BACKLOG_ROUNDS = 9;
   int young_wait_max;
-
-  function automatic int backlog_domain(input int p);
-    return (DOMAINS - 1 + p) % DOMAINS;
-  endfunction
 
   task automatic wait_posted_left(input int p, input int limit, input string what);
     int guard;
@@ -1872,7 +1869,6 @@ module ntb_tb;
     int sent;
     int batch;
     int waited;
-    int domain;
     for (int d = 0; d < DOMAINS; d++) begin
       send(make_read(p, d, 0, d % 4, 16));
       give_credit(p, d, CLASS_NP, 1, 0);
@@ -1911,9 +1907,12 @@ module ntb_tb;
                      LATE_WAIT_LIMIT));
     else if (waited > young_wait_max)
       young_wait_max = waited;
+    wait_port_drained(p, 2000);
+  endtask
 
-    // posted backlog through 32 and back to zero, nine times
-    domain = backlog_domain(p);
+  // posted backlog through 32 and back to zero, nine times
+  task automatic backlog_rounds(input int p, input int domain);
+    int waited;
     for (int round = 0; round < BACKLOG_ROUNDS; round++) begin
       for (int i = 0; i < BACKLOG_WRITES; i++)
         send(make_write(p, domain, i % 2, i % 4, 16));
@@ -1938,12 +1937,10 @@ module ntb_tb;
   endtask
 
   // The backlog domain's posted header quota takes the entries that the reset quotas leave free (16
-  // at 8 and at 16 domains), so its quota and the pool hold the 36 writes.
+  // at 8 and at 16 domains), so its quota and the pool hold the 36 writes. Only one domain per port
+  // can have them, and the quotas are written between domains because the ports share the AXI port.
   task automatic young_requests_every_domain();
     int spare;
-    spare = ENTRIES - POOL_HEADERS_TOTAL - 3 * DOMAINS * reset_header_quota();
-    for (int p = 0; p < PORTS; p++)
-      set_quota(p, backlog_domain(p), CLASS_P, reset_header_quota() + spare, reset_data_quota(CLASS_P));
     young_wait_max = 0;
     fork
       young_requests_port(0);
@@ -1951,8 +1948,20 @@ module ntb_tb;
       young_requests_port(2);
       young_requests_port(3);
     join
-    for (int p = 0; p < PORTS; p++)
-      set_quota(p, backlog_domain(p), CLASS_P, reset_header_quota(), reset_data_quota(CLASS_P));
+
+    spare = ENTRIES - POOL_HEADERS_TOTAL - 3 * DOMAINS * reset_header_quota();
+    for (int d = 0; d < DOMAINS; d++) begin
+      for (int p = 0; p < PORTS; p++)
+        set_quota(p, d, CLASS_P, reset_header_quota() + spare, reset_data_quota(CLASS_P));
+      fork
+        backlog_rounds(0, d);
+        backlog_rounds(1, d);
+        backlog_rounds(2, d);
+        backlog_rounds(3, d);
+      join
+      for (int p = 0; p < PORTS; p++)
+        set_quota(p, d, CLASS_P, reset_header_quota(), reset_data_quota(CLASS_P));
+    end
     $display("FIGURE young_read_wait_cycles %0d", young_wait_max);
     restore_credits();
     wait_cycles(40);
