@@ -234,22 +234,23 @@ of egress credits over every offset from the TLPs behind a held queue instead.
 Results
 -------
 
-The runs below are those of the bench with the cases of R17, R18 and the turnaround case, on the
-fixed RTL, each with seed 1 at the 869.565 ps clock and ``DOMAINS`` at 8. The bench was built in
-Verilator 5.046 with ``--binary --timing``, and the eleven runs pass in 9.1 s together. In the
-simulator all eleven pass as well. The new cases give the same figures there, and some others differ a
-little (2,342.5 Gb/s in the workload, a restart in 8 cycles in backpressure, 28,091 cycles in ordering
-and 37,277 in resets). The sign-off's bench check has not yet been run on this bench. On run r17 it
-passed the eleven runs of the bench before these cases in 13.4 s together.
+The runs below are those of the bench with the cases of R17, R18, the turnaround case and the cases
+for the surviving mutants, on the repaired RTL, each with seed 1 at the 869.565 ps clock and
+``DOMAINS`` at 8. The bench was built in Verilator 5.046 with ``--binary --timing``, and the eleven
+runs pass in about 13.2 s together. In the simulator all eleven pass as well, and some figures differ
+a little (2,342.5 Gb/s in the workload, a restart in 8 cycles in backpressure, 72,632 cycles in
+ordering and 37,277 in resets). The sign-off's bench check passed the eleven runs of the top in the
+whole sign-off of r22 (before the survivor cases) and again with them (function checks run alone). The quota
+run's time with its new case was not measured.
 
 =============  ======  =======  ========  ================================================
 run            result  cycles   time (s)  figures
 =============  ======  =======  ========  ================================================
 workload       pass    8,760    0.56      egress 2,342.8 Gb/s, ingress 2,342.7 Gb/s
 route          pass    5,944    0.30
-ordering       pass    28,456   1.58      held reads and completions left at most 10
+ordering       pass    73,032   5.3       held reads and completions left at most 10
                                           cycles after their credit
-quota          pass    12,758   0.61      containment 626 cycles after a 600-cycle
+quota          pass    15,070             containment 626 cycles after a 600-cycle
                                           timeout, and 125 cycles with a 100-cycle
                                           timeout while completions are granted
 credits        pass    20,426   1.15      1.000 beats a cycle in and out on every port,
