@@ -2,18 +2,21 @@ name,figure,value
 ntb_port,bench_beats_after_ready_drop,5
 ntb_port,bench_completion_512_egress_beats_per_cycle,1
 ntb_port,bench_completion_512_ingress_beats_per_cycle,1
+ntb_port,bench_contain_every_queue_clear_cycles,97
 ntb_port,bench_containment_cycles,626
 ntb_port,bench_containment_with_grants_cycles,125
 ntb_port,bench_cycles,8760
 ntb_port,bench_egress_gbps,2342.8
 ntb_port,bench_ingress_gbps,2342.7
 ntb_port,bench_late_writes_wait_cycles,10
+ntb_port,bench_long_wait_read_cycles,24
 ntb_port,bench_ready_to_egress_cycles,6
 ntb_port,bench_single_queue_cycles_per_tlp,3
 ntb_port,bench_single_read_queue_cycles_per_tlp,3
 ntb_port,bench_uneven_egress_gbps,2349
 ntb_port,bench_write_512_egress_beats_per_cycle,1
 ntb_port,bench_write_512_ingress_beats_per_cycle,1
+ntb_port,bench_young_read_wait_cycles,16
 ntb_port,cell_area_um2,14504.3
 ntb_port,core_area_um2,27564.1
 ntb_port,die_area_um2,28305.9
