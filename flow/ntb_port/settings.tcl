@@ -1,7 +1,6 @@
 # FLOORPLAN
 set utilization 0.66                          ;# planned start, held by the floorplan check
-set outline_rows 486                          ;# die 212.22 x 133.38 um, frozen at RTL freeze
-set outline_sites 3890
+set aspect_ratio 1.6                          ;# width over height
 set site_name asap7sc7p5t
 set core_space 1.08
 set macro_masters {fakeregfile_128x64 fakeram_256x128}
