@@ -7,7 +7,7 @@ PNR_TIME := /usr/bin/time -f "%e s wall, %M kB peak"
 
 .PHONY: place cts route final final-ntb_port final-ntb_top floorplan-check floorplan-check-case
 
-place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_place.png $(BUILD)/$(level)/floorplan-check.txt)
+place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_place.png $(BUILD)/$(level)/$(FLOORPLAN_REPORT))
 cts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_repair.odb)
 route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/8_route.png)
 eco: $(foreach level,$(LEVELS),$(BUILD)/$(level)/9_eco.png)
@@ -137,21 +137,46 @@ $(BUILD)/%.png: $(BUILD)/%.odb
 	  || { tail -20 $(BUILD)/$*.picture.log; exit 1; }
 
 # FLOORPLAN AND SCAN TARGETS
-FLOORPLAN_PENDING ?= $(ROOT)/signoff/pending
-$(BUILD)/%/floorplan-check.txt: $(BUILD)/%/5_place.odb $(ROOT)/scripts/check_floorplan.tcl $(FLOORPLAN_PENDING)
-	tclsh $(ROOT)/scripts/check_floorplan.tcl $* $(BUILD)/$*/3_scan.def $(BUILD)/$*/5_place.def \
-	  $(TECH_DIR)/lef.txt $(PNR_LIMITS)/$*.limits.toml $(FLOORPLAN_PENDING) > $@.partial \
+# An item that the pending list names passes with its reason. RELEASE=1 gives
+# the check an empty list and a report of its own, so that a listed item fails
+# under the release bars even where the report without them is up to date.
+floorplan_pending_for = $(if $(RELEASE),/dev/null,$(1))
+FLOORPLAN_PENDING ?= $(call floorplan_pending_for,$(ROOT)/signoff/pending)
+FLOORPLAN_REPORT := floorplan-check$(if $(RELEASE),-release).txt
+
+# floorplan_check: level, start DEF, placed DEF, pending list
+floorplan_check = $(TCLSH) $(ROOT)/scripts/check_floorplan.tcl $(1) $(2) $(3) $(TECH_DIR)/lef.txt \
+  $(PNR_LIMITS)/$(1).limits.toml $(4)
+
+$(BUILD)/%/$(FLOORPLAN_REPORT): $(BUILD)/%/5_place.odb $(ROOT)/scripts/check_floorplan.tcl $(FLOORPLAN_PENDING)
+	$(call floorplan_check,$*,$(BUILD)/$*/3_scan.def,$(BUILD)/$*/5_place.def,$(FLOORPLAN_PENDING)) > $@.partial \
 	  || { cat $@.partial; exit 1; }
 	mv $@.partial $@
 	@tail -1 $@
 
-floorplan-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/floorplan-check.txt)
+floorplan-check: $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(FLOORPLAN_REPORT))
 
-# The check must fail on the bad layout kept among the test cases.
+# The check must fail on the bad layout kept among the test cases. With the
+# case's pending list naming its orientation item, that item passes with its
+# reason, and under the release bars it fails again.
+FLOORPLAN_CASE := $(ROOT)/tests/cases/floorplan_bad.def
+FLOORPLAN_CASE_LIST := $(ROOT)/tests/cases/floorplan_pending.txt
+
 floorplan-check-case:
-	! tclsh $(ROOT)/scripts/check_floorplan.tcl ntb_port $(ROOT)/tests/cases/floorplan_bad.def \
-	  $(ROOT)/tests/cases/floorplan_bad.def $(TECH_DIR)/lef.txt $(PNR_LIMITS)/ntb_port.limits.toml /dev/null \
-	  > $(BUILD)/floorplan-check-case.txt
+	! $(call floorplan_check,ntb_port,$(FLOORPLAN_CASE),$(FLOORPLAN_CASE),/dev/null) > $(BUILD)/floorplan-check-case.txt
 	grep -q "^FAIL orientation" $(BUILD)/floorplan-check-case.txt
 	grep -q "^FAIL pin_sides" $(BUILD)/floorplan-check-case.txt
-	@echo "floorplan check: fails on the bad case as it should"
+	$(MAKE) --no-print-directory floorplan-case-listed RELEASE= \
+	  FLOORPLAN_CASE_REPORT=$(BUILD)/floorplan-check-case-listed.txt
+	grep -q "^PASS orientation: .*(pending: " $(BUILD)/floorplan-check-case-listed.txt
+	grep -q "^FAIL pin_sides" $(BUILD)/floorplan-check-case-listed.txt
+	$(MAKE) --no-print-directory floorplan-case-listed RELEASE=1 \
+	  FLOORPLAN_CASE_REPORT=$(BUILD)/floorplan-check-case-release.txt
+	grep -q "^FAIL orientation" $(BUILD)/floorplan-check-case-release.txt
+	@echo "floorplan check: fails on the bad case as it should, and on its listed item under the release bars"
+
+# The bad case with its pending list as RELEASE leaves it; the check must fail.
+.PHONY: floorplan-case-listed
+floorplan-case-listed:
+	! $(call floorplan_check,ntb_port,$(FLOORPLAN_CASE),$(FLOORPLAN_CASE),$(call floorplan_pending_for,$(FLOORPLAN_CASE_LIST))) \
+	  > $(FLOORPLAN_CASE_REPORT)
