@@ -215,7 +215,7 @@ verification notes (Results).
        takes over 10 cycles, so every domain receiving 512-byte completions ran at half rate or less.
      - Fixed. A TLP charges to its queue's quota what fits and the rest to the pool. The quota part's
        credits return at admission, and a release returns the queue's pool charge first, so a pool
-       charge moves onto the quota as soon as the quota has room. A pool charge stays away for the
+       charge moves onto the quota when a TLP of the same queue leaves. A pool charge stays away for the
        TLP's stay in the buffer as well as the loop, so the P and Cpl data pools are 60 slots. At one
        beat a cycle the 32-cycle loop (7 cycles in the block, 25 at the transaction layer) holds 32
        slots, and at 16 domains the pool half of each 512-byte TLP adds about 13 to 15 over a stay of

@@ -299,8 +299,8 @@ the queue.
 When a TLP leaves the buffer or is flushed, its header entry and slots are released (``rel_valid``
 inside the partition). The release takes them off the queue's pool charge first, as far as the queue
 holds pool entries and slots, and off its quota charge for the rest. The credits of the pool part go
-back to the transaction layer then. A pool charge therefore moves onto the quota as soon as a TLP of
-the same queue leaves, and pool credits can come back before the TLP that took them has left.
+back to the transaction layer then. A pool charge therefore moves onto the quota when a TLP of the
+same queue leaves, and pool credits can come back before the TLP that took them has left.
 
 The release reaches the quota's room up to four cycles later. An admission of the same domain and
 class in the release cycle or in the three cycles after it may or may not count the release in
@@ -647,7 +647,9 @@ Requests that meet
      - A TLP is matched with the setting wholly before or wholly after the write. Either outcome holds
        for TLPs whose sop beat crosses ``rx`` from 8 cycles before the write's handshake (at the
        partition, its request) to its response. Earlier TLPs are matched with the old setting and
-       later ones with the new. ``SRC_DOMAIN`` is read when the TLP leaves.
+       later ones with the new. ``SRC_DOMAIN`` is read when the TLP is granted, so a TLP whose sop
+       beat crosses ``rx`` before the write's response and that leaves after the write's handshake may
+       carry either value.
    * - quota write against admission
      - An admission uses the quota wholly before or wholly after the write. TLPs whose sop beat crosses
        ``rx`` after the response see the new quota.

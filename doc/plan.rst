@@ -256,8 +256,7 @@ A TLP charges to its queue's quota what fits, which is its header entry if the h
 and as many data slots as the free data quota allows. The rest goes to the pool of its class. The
 credits of the quota part come back at once. Those of the pool part come back when TLPs of the same
 queue leave, because a release takes the queue's pool charge first. A pool charge therefore moves onto
-the quota as soon as the quota has room, and a queue holds pool credits only while its TLPs exceed its
-quota. Software can change quotas without ever having to recall credits that the transaction layer
+the quota when a TLP of the same queue leaves. Software can change quotas without ever having to recall credits that the transaction layer
 already holds.
 
 The pools are sized from the credit round trip at the port's full rate. The block's own share of the
