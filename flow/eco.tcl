@@ -139,6 +139,14 @@ if {[info exists port_hold_recovery] && $port_hold_recovery && $eco_from eq "8_s
 # PORT BUFFERS
 source [file join $flow_dir port_buffers.tcl]
 
+# PORT REFERENCE
+# On a level with partitions, the output ports' hold reference moves to where
+# flat timing puts it (port_reference.tcl).
+if {[llength $block_masters]} {
+  extract_parasitics -for_timing -ext_model_file [file join $platform_dir rcx_patterns.rules]
+  source [file join $flow_dir port_reference.tcl]
+}
+
 # ROUTED REPAIR
 # The routed wires are extracted, and the hold misses that the global-route estimate hid (skew
 # between gated and free branches, macro write data) are repaired and routed again. The stage runs

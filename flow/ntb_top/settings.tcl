@@ -67,6 +67,7 @@ set cts_options {}
 # aclk is delayed to meet clk, whose top registers sit behind the partitions'
 # insertion delay; the two clocks are one synchronous pair.
 set clock_pair {aclk clk}
+set pair_ports {s_axi_*}                      ;# outputs timed against aclk in the functional mode
 set clock_pair_buffer BUFx4_ASAP7_75t_R
 set clock_pair_step 35                         ;# ps, about one buffer at SS
 set clock_pair_buffers_max 40
