@@ -66,12 +66,12 @@ $(eval $(call pnr_rule,5_place,place,,4_stitch.odb))
 $(eval $(call pnr_rule,6_cts,cts,,5_place.odb))
 $(eval $(call pnr_rule,7_repair,repair,,6_cts.odb))
 $(eval $(call pnr_rule,8_route,route,,7_repair.odb))
-$(eval $(call pnr_rule,8_stray,stray,clock_eco.tcl,8_route.odb))
+$(eval $(call pnr_rule,8_stray,stray,clock_eco.tcl clock_arrivals.tcl,8_route.odb))
 
 # The routed repair runs in the functional mode, in the shift mode, and in the
 # functional mode again, from the routed layout with stray registers moved.
 $(BUILD)/%/9_eco.digest: $(BUILD)/%/8_stray.odb FORCE_DIGEST
-	$(call write_digest,$@,$< $(ROOT)/flow/eco.tcl $(ROOT)/flow/clock_eco.tcl $(ROOT)/constraints/$*.scan_shift.sdc $(call pnr_inputs,$*),$(PNR_THREADS))
+	$(call write_digest,$@,$< $(ROOT)/flow/eco.tcl $(ROOT)/flow/clock_eco.tcl $(ROOT)/flow/clock_arrivals.tcl $(ROOT)/flow/port_reference.tcl $(ROOT)/constraints/$*.scan_shift.sdc $(call pnr_inputs,$*),$(PNR_THREADS))
 
 $(BUILD)/%/9_eco.odb: $(BUILD)/%/9_eco.digest
 	$(call pnr_stage,$*,eco,9_eco_func,ECO_FROM=8_stray ECO_TO=9_eco_func)
