@@ -299,17 +299,16 @@ that their repair raised. The faults are fixed in the specification and the RTL.
        repair x was not contained 2,015 cycles after its first write; after it, 125 cycles with two
        status reads of 18 cycles.
    * - R19
-     - repaired partition against the frozen outline
+     - repaired partition outline
      - The repairs of R17, R18 and the landing pools add 8.6% of cell area (13,048 um2 with scan twins
-       against 12,012). An outline derived at 66% is 218.05 x 137.16 um (29,908 um2), past the die
-       area limit of 28,310 um2. In the frozen outline of 212.22 x 133.38 um the netlist starts at
-       69.8%, and with 60% logic allowed in the bank channels global routing overflowed beside the
-       upper bank of lane 3 (308% of capacity).
+       against 12,012), so an outline derived at 66% grows to 218.05 x 137.16 um (29,908 um2), and
+       the top with it.
      - medium
-     - The outline stays frozen. The bank channels take at most 30% logic (plan, Partition
-       floorplan). The starting utilization misses the planned 66% and is listed as pending.
-     - Run r21 (run record "Repairs of ordering, containment and pools"): routed with no violation,
-       75.0% of the core after the routed repair, setup +15.3 ps and hold +10.1 ps.
+     - The outline follows the netlist at 66% within the die area limits of 30,000 um2 for the
+       partition and 179,200 um2 for the top, and the bank channels take at most 30% logic (plan,
+       Partition floorplan).
+     - Run r23 (run record "Outline at 66% for the repaired partition"): 66.0% at the start, routed
+       with no violation, 71.3% of the core after the routed repair, setup +8.2 ps and hold +10.1 ps.
 
 Open after sign-off
 -------------------

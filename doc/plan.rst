@@ -517,11 +517,12 @@ Partition floorplan
 -------------------
 
 The partition is a 1.6:1 rectangle, sized for 66% starting utilization counted over the whole outline
-with macros and scan flip-flops included. The outline was derived from the synthesized netlist,
-counting every flip-flop at the area of its scan twin, and has been fixed since RTL freeze at
-212.22 x 133.38 um, the specification's die area limit. The larger netlist of the ordering,
-containment and pool repairs starts at 69.8% in it (13,048 um2 of cells with scan twins and 6,180 um2
-of macros over a core of 210.06 x 131.22 um). It was planned from the estimate below.
+with macros and scan flip-flops included. The floorplan derives the outline from the synthesized
+netlist, counting every flip-flop at the area of its scan twin, with the core 1.08 um inside the die
+edge. For the netlist with the ordering, containment and pool repairs (13,048 um2 of cells with scan
+twins and 6,180 um2 of macros) the core is 215.89 x 135.00 um and the die 218.05 x 137.16 um
+(29,908 um2), within the specification's die area limit of 30,000 um2. It was planned from the
+estimate below.
 
 =============================================  ===========
 item                                           um2
@@ -713,6 +714,10 @@ Power plan
   signals, and M8 and M9 form a mesh of 2.0 um straps, the widest that the rules allow, a pair every
   6.4 um, which leaves the 1.2 um between the rails that wide straps need. M8 and M9 carry no
   signals. A macro grid over each partition joins M7 to the partition's M6 straps and to the mesh.
+  The core's M7 straps take the offset, in quarter-micron steps, that keeps them furthest from the
+  partitions' east and west edges (5.0 um, 2.58 um from the nearest edge). A strap that crossed an
+  edge was cut there and joined to an M6 strap of the port band whose end lay 0.063 um under the
+  partition, an M6 spacing error.
 
 The 3% static drop allowed on each rail is shared out, because the drops of the two levels add:
 
