@@ -409,49 +409,49 @@ sources.VSS = [
   ["M9", 859.680, 129.500], ["M9", 859.680, 137.500], ["M9", 859.680, 145.500],
   ["M9", 853.280, 129.500], ["M9", 853.280, 137.500], ["M9", 853.280, 145.500],
   ["M9", 846.880, 129.500], ["M9", 846.880, 137.500], ["M9", 846.880, 145.500],
-  ["M9", 8.480, 179.500], ["M9", 8.480, 186.685], ["M9", 8.480, 193.869],
-  ["M9", 2.080, 179.500], ["M9", 2.080, 186.685], ["M9", 2.080, 193.869],
-  ["M9", 59.680, 179.500], ["M9", 59.680, 186.685], ["M9", 59.680, 193.869],
-  ["M9", 53.280, 179.500], ["M9", 53.280, 186.685], ["M9", 53.280, 193.869],
-  ["M9", 46.880, 179.500], ["M9", 46.880, 186.685], ["M9", 46.880, 193.869],
-  ["M9", 104.480, 179.500], ["M9", 104.480, 186.685], ["M9", 104.480, 193.869],
-  ["M9", 98.080, 179.500], ["M9", 98.080, 186.685], ["M9", 98.080, 193.869],
-  ["M9", 155.680, 179.500], ["M9", 155.680, 186.685], ["M9", 155.680, 193.869],
-  ["M9", 149.280, 179.500], ["M9", 149.280, 186.685], ["M9", 149.280, 193.869],
-  ["M9", 206.880, 179.500], ["M9", 206.880, 186.685], ["M9", 206.880, 193.869],
-  ["M9", 200.480, 179.500], ["M9", 200.480, 186.685], ["M9", 200.480, 193.869],
-  ["M9", 194.080, 179.500], ["M9", 194.080, 186.685], ["M9", 194.080, 193.869],
-  ["M9", 258.080, 179.500], ["M9", 258.080, 186.685], ["M9", 258.080, 193.869],
-  ["M9", 251.680, 179.500], ["M9", 251.680, 186.685], ["M9", 251.680, 193.869],
-  ["M9", 245.280, 179.500], ["M9", 245.280, 186.685], ["M9", 245.280, 193.869],
-  ["M9", 309.280, 179.500], ["M9", 309.280, 186.685], ["M9", 309.280, 193.869],
-  ["M9", 302.880, 179.500], ["M9", 302.880, 186.685], ["M9", 302.880, 193.869],
-  ["M9", 296.480, 179.500], ["M9", 296.480, 186.685], ["M9", 296.480, 193.869],
-  ["M9", 354.080, 179.500], ["M9", 354.080, 186.685], ["M9", 354.080, 193.869],
-  ["M9", 347.680, 179.500], ["M9", 347.680, 186.685], ["M9", 347.680, 193.869],
-  ["M9", 405.280, 179.500], ["M9", 405.280, 186.685], ["M9", 405.280, 193.869],
-  ["M9", 398.880, 179.500], ["M9", 398.880, 186.685], ["M9", 398.880, 193.869],
-  ["M9", 456.480, 179.500], ["M9", 456.480, 186.685], ["M9", 456.480, 193.869],
-  ["M9", 450.080, 179.500], ["M9", 450.080, 186.685], ["M9", 450.080, 193.869],
-  ["M9", 507.680, 179.500], ["M9", 507.680, 186.685], ["M9", 507.680, 193.869],
-  ["M9", 501.280, 179.500], ["M9", 501.280, 186.685], ["M9", 501.280, 193.869],
-  ["M9", 494.880, 179.500], ["M9", 494.880, 186.685], ["M9", 494.880, 193.869],
-  ["M9", 558.880, 179.500], ["M9", 558.880, 186.685], ["M9", 558.880, 193.869],
-  ["M9", 552.480, 179.500], ["M9", 552.480, 186.685], ["M9", 552.480, 193.869],
-  ["M9", 546.080, 179.500], ["M9", 546.080, 186.685], ["M9", 546.080, 193.869],
-  ["M9", 610.080, 179.500], ["M9", 610.080, 186.685], ["M9", 610.080, 193.869],
-  ["M9", 603.680, 179.500], ["M9", 603.680, 186.685], ["M9", 603.680, 193.869],
-  ["M9", 597.280, 179.500], ["M9", 597.280, 186.685], ["M9", 597.280, 193.869],
-  ["M9", 654.880, 179.500], ["M9", 654.880, 186.685], ["M9", 654.880, 193.869],
-  ["M9", 648.480, 179.500], ["M9", 648.480, 186.685], ["M9", 648.480, 193.869],
-  ["M9", 706.080, 179.500], ["M9", 706.080, 186.685], ["M9", 706.080, 193.869],
-  ["M9", 699.680, 179.500], ["M9", 699.680, 186.685], ["M9", 699.680, 193.869],
-  ["M9", 757.280, 179.500], ["M9", 757.280, 186.685], ["M9", 757.280, 193.869],
-  ["M9", 750.880, 179.500], ["M9", 750.880, 186.685], ["M9", 750.880, 193.869],
-  ["M9", 744.480, 179.500], ["M9", 744.480, 186.685], ["M9", 744.480, 193.869],
-  ["M9", 808.480, 179.500], ["M9", 808.480, 186.685], ["M9", 808.480, 193.869],
-  ["M9", 802.080, 179.500], ["M9", 802.080, 186.685], ["M9", 802.080, 193.869],
-  ["M9", 795.680, 179.500], ["M9", 795.680, 186.685], ["M9", 795.680, 193.869],
-  ["M9", 859.680, 179.500], ["M9", 859.680, 186.685], ["M9", 859.680, 193.869],
-  ["M9", 853.280, 179.500], ["M9", 853.280, 186.685], ["M9", 853.280, 193.869],
-  ["M9", 846.880, 179.500], ["M9", 846.880, 186.685], ["M9", 846.880, 193.869]]
+  ["M9", 8.480, 179.500], ["M9", 8.480, 187.500], ["M9", 8.480, 195.500],
+  ["M9", 2.080, 179.500], ["M9", 2.080, 187.500], ["M9", 2.080, 195.500],
+  ["M9", 59.680, 179.500], ["M9", 59.680, 187.500], ["M9", 59.680, 195.500],
+  ["M9", 53.280, 179.500], ["M9", 53.280, 187.500], ["M9", 53.280, 195.500],
+  ["M9", 46.880, 179.500], ["M9", 46.880, 187.500], ["M9", 46.880, 195.500],
+  ["M9", 104.480, 179.500], ["M9", 104.480, 187.500], ["M9", 104.480, 195.500],
+  ["M9", 98.080, 179.500], ["M9", 98.080, 187.500], ["M9", 98.080, 195.500],
+  ["M9", 155.680, 179.500], ["M9", 155.680, 187.500], ["M9", 155.680, 195.500],
+  ["M9", 149.280, 179.500], ["M9", 149.280, 187.500], ["M9", 149.280, 195.500],
+  ["M9", 206.880, 179.500], ["M9", 206.880, 187.500], ["M9", 206.880, 195.500],
+  ["M9", 200.480, 179.500], ["M9", 200.480, 187.500], ["M9", 200.480, 195.500],
+  ["M9", 194.080, 179.500], ["M9", 194.080, 187.500], ["M9", 194.080, 195.500],
+  ["M9", 258.080, 179.500], ["M9", 258.080, 187.500], ["M9", 258.080, 195.500],
+  ["M9", 251.680, 179.500], ["M9", 251.680, 187.500], ["M9", 251.680, 195.500],
+  ["M9", 245.280, 179.500], ["M9", 245.280, 187.500], ["M9", 245.280, 195.500],
+  ["M9", 309.280, 179.500], ["M9", 309.280, 187.500], ["M9", 309.280, 195.500],
+  ["M9", 302.880, 179.500], ["M9", 302.880, 187.500], ["M9", 302.880, 195.500],
+  ["M9", 296.480, 179.500], ["M9", 296.480, 187.500], ["M9", 296.480, 195.500],
+  ["M9", 354.080, 179.500], ["M9", 354.080, 187.500], ["M9", 354.080, 195.500],
+  ["M9", 347.680, 179.500], ["M9", 347.680, 187.500], ["M9", 347.680, 195.500],
+  ["M9", 405.280, 179.500], ["M9", 405.280, 187.500], ["M9", 405.280, 195.500],
+  ["M9", 398.880, 179.500], ["M9", 398.880, 187.500], ["M9", 398.880, 195.500],
+  ["M9", 456.480, 179.500], ["M9", 456.480, 187.500], ["M9", 456.480, 195.500],
+  ["M9", 450.080, 179.500], ["M9", 450.080, 187.500], ["M9", 450.080, 195.500],
+  ["M9", 507.680, 179.500], ["M9", 507.680, 187.500], ["M9", 507.680, 195.500],
+  ["M9", 501.280, 179.500], ["M9", 501.280, 187.500], ["M9", 501.280, 195.500],
+  ["M9", 494.880, 179.500], ["M9", 494.880, 187.500], ["M9", 494.880, 195.500],
+  ["M9", 558.880, 179.500], ["M9", 558.880, 187.500], ["M9", 558.880, 195.500],
+  ["M9", 552.480, 179.500], ["M9", 552.480, 187.500], ["M9", 552.480, 195.500],
+  ["M9", 546.080, 179.500], ["M9", 546.080, 187.500], ["M9", 546.080, 195.500],
+  ["M9", 610.080, 179.500], ["M9", 610.080, 187.500], ["M9", 610.080, 195.500],
+  ["M9", 603.680, 179.500], ["M9", 603.680, 187.500], ["M9", 603.680, 195.500],
+  ["M9", 597.280, 179.500], ["M9", 597.280, 187.500], ["M9", 597.280, 195.500],
+  ["M9", 654.880, 179.500], ["M9", 654.880, 187.500], ["M9", 654.880, 195.500],
+  ["M9", 648.480, 179.500], ["M9", 648.480, 187.500], ["M9", 648.480, 195.500],
+  ["M9", 706.080, 179.500], ["M9", 706.080, 187.500], ["M9", 706.080, 195.500],
+  ["M9", 699.680, 179.500], ["M9", 699.680, 187.500], ["M9", 699.680, 195.500],
+  ["M9", 757.280, 179.500], ["M9", 757.280, 187.500], ["M9", 757.280, 195.500],
+  ["M9", 750.880, 179.500], ["M9", 750.880, 187.500], ["M9", 750.880, 195.500],
+  ["M9", 744.480, 179.500], ["M9", 744.480, 187.500], ["M9", 744.480, 195.500],
+  ["M9", 808.480, 179.500], ["M9", 808.480, 187.500], ["M9", 808.480, 195.500],
+  ["M9", 802.080, 179.500], ["M9", 802.080, 187.500], ["M9", 802.080, 195.500],
+  ["M9", 795.680, 179.500], ["M9", 795.680, 187.500], ["M9", 795.680, 195.500],
+  ["M9", 859.680, 179.500], ["M9", 859.680, 187.500], ["M9", 859.680, 195.500],
+  ["M9", 853.280, 179.500], ["M9", 853.280, 187.500], ["M9", 853.280, 195.500],
+  ["M9", 846.880, 179.500], ["M9", 846.880, 187.500], ["M9", 846.880, 195.500]]
