@@ -17,18 +17,18 @@ ntb_port,bench_uneven_egress_gbps,2349
 ntb_port,bench_write_512_egress_beats_per_cycle,1
 ntb_port,bench_write_512_ingress_beats_per_cycle,1
 ntb_port,bench_young_read_wait_cycles,16
-ntb_port,cell_area_um2,14504.3
-ntb_port,core_area_um2,27564.1
-ntb_port,die_area_um2,28305.9
+ntb_port,cell_area_um2,14590.8
+ntb_port,core_area_um2,29145.4
+ntb_port,die_area_um2,29908
 ntb_port,excepted_endpoints,0
 ntb_port,exceptions,2
-ntb_port,hold_slack_ns,0.009091
+ntb_port,hold_slack_ns,0.009196
 ntb_port,period_ns,0.869565
-ntb_port,power_mw,181.668
-ntb_port,setup_slack_ns,0.02042
+ntb_port,power_mw,181.172
+ntb_port,setup_slack_ns,0.021151
 ntb_port,synth_cells,81216
 ntb_port,timed_endpoints,79742
-ntb_port,wire_length_um,676905
+ntb_port,wire_length_um,643993
 ntb_top,bench_beats_after_ready_drop,5
 ntb_top,bench_completion_512_egress_beats_per_cycle,1
 ntb_top,bench_completion_512_ingress_beats_per_cycle,1
