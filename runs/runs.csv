@@ -62,3 +62,7 @@ r21b,2026-12-26,ntb_port,b8643c8,global route,8,81216,18764,20736,,,,6316,,outli
 r21c,2026-12-26,ntb_port,b8643c8,global route,8,81216,18764,,,,,6436,,as r21b with bank channels at 45%; overflow up to 420% at the same place (6436 gcell edges short); stopped
 r21,2026-12-26,ntb_port,2da0260,routed repair,8,81216,18764,20813,15.3,0,10.1,0,0,as r21b with bank channels at 30%; routing stage +12.3/+8.9 on estimates; skew 14.5/18.9 (layout report); utilization 75.0% of the core after the routed repair
 r22,2026-12-26,ntb_top,2da0260,routed repair,8,16746,7067,121680,46.2,0,10.1,0,0,on r21's views; 1827 HB cells; flat setup +17.1 (SS) and hold +6.9 (FF); shift hold +5.8 (FF); top skew 15.3/9.8; pair +0.9/-0.4; partition insertion 4.5/13.8 (layout report); outline 875.07 x 194.94 um as before (run record Repairs of ordering containment and pools)
+r23,2026-12-26,ntb_port,2b51aee,routed repair,8,81216,18764,20899,8.2,0,10.1,0,0,outline derived from the netlist at 66% in the widened die area limit: die 218.05 x 137.16 um (29908 um2); 66.0% at the start and 68.0% placed; bank channels at 30% logic; routing stage +9.0/+9.7 on estimates; skew 15.7/17.8 (layout report); 71.3% of the core after the routed repair; stages run again at 4b65bcb gave the same final DEF (run record Outline at 66% for the repaired partition)
+r24a,2026-12-26,ntb_top,0d7254a,routed repair,8,16746,7067,128078,37.1,0,10.2,0,1,on r23's views with the grid of r22: one M6 spacing error in every routed stage where a core M7 strap crossed the east edge of u_port0; not adopted
+r24b,2026-12-26,ntb_top,aa07416,routed repair,8,16746,7067,128059,15.4,0,10.2,0,0,as r24a with the core M7 straps at the offset furthest from the partition edges (5.0 um); flat hold -2.3 (FF) on 24 egress outputs of u_xlate1 in both modes against the partitions' reference register; flat setup +8.3 (SS); not adopted
+r24,2026-12-26,ntb_top,4b65bcb,routed repair,8,16746,7067,128162,15.3,0,10.1,0,0,as r24b with the outputs held against the reference of flat timing in every routed repair pass; 3350 hold buffers; flat setup +6.7 (SS) and hold +6.5 (FF); shift hold +5.6 (FF); top skew 11.9/10.9; pair +1.0/-3.2; partition insertion 13.0/15.4 (layout report); die 898.18 x 198.72 um
