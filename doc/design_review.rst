@@ -161,9 +161,9 @@ First review
      - medium
      - The outline comes from the netlist with scan flip-flops counted, near 213 x 133 um, and the top
        near 900 x 200 um. Bank write masks are tied high.
-     - The floorplan check, run in CI, gives 66.0% at the start and 68.0% placed (run r15). The layout
-       report gives 70.5% of the core after the routed repair, an outline of 212.22 x 133.38 um
-       (1.59:1, run r15) and a top of 875.07 x 194.94 um (4.49:1, run r16) with 7.81 um channels.
+     - The floorplan check, run in CI, gives 66.0% at the start and 68.0% placed (run r23). The layout
+       report gives 71.3% of the core after the routed repair, an outline of 218.05 x 137.16 um
+       (1.59:1, run r23) and a top of 898.18 x 198.72 um (4.52:1, run r24) with 7.74 um channels.
    * - R15
      - IR split leaves the top short over the banks
      - The banks draw 40 mW in about 6,000 um2, so the top's drop there is 2.8% or more against a 2.2%

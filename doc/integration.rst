@@ -2,21 +2,20 @@ Integration notes
 =================
 
 Kidlingtone-NTB is handed over as ``ntb_top``, a hard block that serves four x16 ports of the switch.
-The block measures 875.07 x 194.94 um (4.49:1, since run r17), and each of its four ``ntb_port``
-partitions 212.22 x 133.38 um (1.59:1, since run r15). The partitions stand in a row along the south edge,
-7.81 um apart, facing the ports' transaction layers, and the switch core lies beyond the north edge.
-These notes give what the chip must provide around the block and what software must keep to. The
-pins themselves are specified in the interface specification. They describe the layouts of runs
-r21 (partition) and r22 (top), the first of the RTL with the ordering, containment and landing-pool
-repairs, whose sign-off the README gives. A figure that names no run is from those layouts. Release
-1.1 (commit a772f29, runs r18 and r20) and release 1.0 (commit 6880e07, runs r15 and r17) had the same
-outlines and pins, and initial credits of 32 data slots for the posted and completion classes where
+The block measures 898.18 x 198.72 um (4.52:1), and each of its four ``ntb_port`` partitions
+218.05 x 137.16 um (1.59:1). The partitions stand in a row along the south edge, 7.74 um apart,
+facing the ports' transaction layers, and the switch core lies beyond the north edge. These notes
+give what the chip must provide around the block and what software must keep to. The pins themselves
+are specified in the interface specification. They describe the layouts of runs r23 (partition) and
+r24 (top), whose sign-off the README gives. A figure that names no run is from those layouts.
+Release 1.1 (commit a772f29, runs r18 and r20) and release 1.0 (commit 6880e07, runs r15 and r17)
+had a smaller outline of 875.07 x 194.94 um with partitions of 212.22 x 133.38 um, the same pins in
+the same order, and initial credits of 32 data slots for the posted and completion classes where
 these layouts give 60.
 
 The core stands 1.08 um inside the die on every side. Below the partitions a band of 16 rows
 (4.32 um) holds a buffer for each south-edge port, and a north strip of 55 um holds the LUTs, the
-translators, the egress registers and a second band of port buffers. The outline has not changed
-since run r15, when the south band was added.
+translators, the egress registers and a second band of port buffers.
 
 Placement and pins
 ------------------

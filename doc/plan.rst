@@ -574,11 +574,11 @@ Top floorplan
 -------------
 
 The top was planned near 900 x 200 um, 4.5:1. Its outline is derived from the partition's outline,
-and the first placement gave 875.18 x 190.89 um (4.58:1).
+and on run r24 it is 898.18 x 198.72 um (4.52:1).
 
 - The four partitions stand in a row along the south edge, all R0, above a band of 16 rows (4.32 um).
   Their origins stay on the 0.576 um pitch that the M3, M5 and M7 tracks share, at the widest channel
-  that does not exceed 8 um, which was 7.70 um at the first placement. The core is 1.08 um from the
+  that does not exceed 8 um, 7.74 um on run r24. The core is 1.08 um from the
   die edge.
 - The band holds a BUFx2 for each of the 2,660 ``rx`` and ``crd`` ports, which would otherwise join a
   partition pin with no cell of the top between them. The floorplan puts each in the row and at the
@@ -644,8 +644,8 @@ on the balanced partition's views with the balance at 4 ps and four rounds (6 ps
 left 20.3 ps at SS there), the top's skew is 17.7 ps at SS and 13.0 ps at FF, ``aclk`` is -0.1 and
 -2.5 ps from the ``clk`` mean, and the partitions' registers lie within 9.2 and 15.5 ps of the top's. On
 run r20 of release 1.1 the layout report gives 16.8 ps at SS and 11.2 ps at FF for the top's skew,
-0.9 and -1.9 ps for ``aclk``, and 9.7 and 15.8 ps for the partitions, and on run r22 15.3 and 9.8 ps,
-0.9 and -0.4 ps, and 4.5 and 13.8 ps. On r17 flat timing puts
+0.9 and -1.9 ps for ``aclk``, and 9.7 and 15.8 ps for the partitions, and on run r24 11.9 and
+10.9 ps, 1.0 and -3.2 ps, and 13.0 and 15.4 ps. On r17 flat timing puts
 the partitions' registers at 647.7 to 649.5 ps and the top's at 654.1 ps at SS (run record "Clock
 balance on extracted wires").
 
@@ -658,13 +658,24 @@ registers are clocked up to about 80 ps apart at FF, and the hold repairs of the
 stages pad these paths against that tree. Each HB cell that they use costs about three times its
 FF delay at SS, so that padding which the balanced tree no longer needs comes back as a setup miss
 at SS in flat timing (183 egress outputs, 26.0 ps, on run r19). Two settings of the top keep the
-padding to what the balanced tree needs (run r20, run record "Hold buffers at the top's ports"):
+padding to what the balanced tree needs (run r20, run record "Hold buffers at the top's ports"), and
+a third holds the outputs against the reference of flat timing:
 
 - Every hold repair of the top brings the ends that miss the 10 ps margin to it and pads no end
   beyond it (``-hold_missed_only``).
 - Once the first routed repair pass has balanced the clock, it takes out every hold buffer that
   serves one output port alone (1,896 on r20), routes the change, and the routed repair puts back
   what the balanced tree needs on extracted wires (111, and 358 in the shift-mode pass).
+- Each routed repair pass holds the outputs that the core clock times against the reference that
+  flat timing and sign-off use. Their port budgets take the mean clock arrival of every register of
+  the layout, which the partitions' registers dominate, and the reference register is one of them,
+  sharing only the root of the tree with the translators' registers. The top's session sees the
+  partitions through their views, so the pass takes the partitions' mean register arrival at FF
+  late, from their pins and the views' tables, and gives these outputs that as a minimum output
+  delay from the clock's source, with no CRPR credit, less the repair's hold margin. On run r24b,
+  without it, flat timing missed hold at FF on 24 egress outputs by up to 2.3 ps while the top's
+  session met every hold check by 10 ps; on r24 flat hold at FF is +6.5 ps (run record "Outline at 66% for the
+  repaired partition").
 
 The partition keeps its repairs as they were: its outputs are timed by the top, and its own hold
 buffers sit on register paths inside it.
@@ -870,32 +881,34 @@ clock-path slew               checked at every corner where a             requir
 No constraint file sets a clock-path slew limit yet, so the report prints the largest slew on the
 tree and the clock nets that carry it without judging them.
 
-The report was run on the final layouts of runs r21 (partition) and r22 (top), the first of the RTL
-with the ordering, containment and pool repairs. Times are late arrivals in ps, apart from the
-partition insertion, which is midway between early and late.
+The report was run on the final layouts of runs r23 (partition) and r24 (top), the RTL with the
+ordering, containment and pool repairs in the partition outline derived at 66%. Times are late
+arrivals in ps, apart from the partition insertion, which is midway between early and late.
 
 =============================================  ==========================  ==========================
 figure                                         ``ntb_port``                ``ntb_top``
 =============================================  ==========================  ==========================
-die                                            212.22 x 133.38 um, 1.59:1  875.07 x 194.94 um, 4.49:1
-logic cells, LVT share of them                 99,957, 9.1%                24,576, 9.4%
+die                                            218.05 x 137.16 um, 1.59:1  898.18 x 198.72 um, 4.52:1
+logic cells, LVT share of them                 101,536, 8.9%               26,227, 7.5%
 SLVT instances                                 0                           0
-logic cells and macros over the core           75.0%                       72.1%
-cells over the core less macros and halos      73.6%                       9.0%
+logic cells and macros over the core           71.3%                       72.6%
+cells over the core less macros and halos      68.4%                       8.9%
 narrowest SRAM pin channel                     10.76 um                    10.77 um
-channels between partitions                                                7.81 um
-``clk`` skew at SS, FF                         14.5, 18.9                  15.3, 9.8
-``clk`` flip-flop mean at SS, FF               382.3, 201.9                659.5, 351.2
-``aclk`` against ``clk`` at SS, FF                                         0.9, -0.4
-partition insertion offset at SS, FF                                       4.5, 13.8
-largest clock slew at SS                       76.2                        64.9
+channels between partitions                                                7.74 um
+``clk`` skew at SS, FF                         15.7, 17.8                  11.9, 10.9
+``clk`` flip-flop mean at SS, FF               410.5, 216.1                694.9, 373.0
+``aclk`` against ``clk`` at SS, FF                                         1.0, -3.2
+partition insertion offset at SS, FF                                       13.0, 15.4
+largest clock slew at SS                       84.7                        65.3
 =============================================  ==========================  ==========================
 
 Every bar of the report is met at both levels. The partition's skew, 48.5 ps at SS and 30.5 ps at
 FF on run r15, is closed by the stray-register stage and the clock balance of the routed repair
 (Partition clock structure). The top's logic cells fell from 40,489 on r19 to 27,711 on r20 as its
 hold repair stopped padding the egress outputs (Hold repair at the top), which also closed flat
-timing, and to 24,576 on r22 with 1,827 hold buffers.
+timing. On r24 they are 26,227, with 3,350 hold buffers against 1,619 on r22: the first routed repair
+pass put 1,886 on the ends below its margin once the outputs were held against the reference of flat
+timing.
 
 On run r05 the same report found 349 ps of skew in the partition, where one leaf carried 8 SRAM
 clock pins at 898 ps of slew. The SRAM clock pins now stay on the tree (Clock trees).
