@@ -107,3 +107,46 @@ Both final netlists prove equivalent to the RTL (``make equivalence-ntb_port``,
 ``make equivalence-ntb_top``), and the floorplan check and the layout report pass at both levels.
 The partition's stages were run again after the shared clock procedures moved into their own file
 and gave r23's final DEF byte for byte.
+
+Drop at the top
+---------------
+
+The whole sign-off of r24 passed every check of the top but ``ir``: VDD 2.88% at ``u_port3``
+(18.1 mV, limit 2.5%), VSS 1.84%, where r22 read 2.22% and 2.10%. The top's own cells see at most
+8.8 mV (1.40%), at the die's east edge; the rest is at the partitions' nodes:
+
+=========  ==============  ===================  ==================
+partition  VDD drop (mV)   VSS drop (mV)        centre to nearest
+                                                VDD bump column
+=========  ==============  ===================  ==================
+u_port0    13.2            8.3                  4.9 um
+u_port1    17.0            10.2                 19.3 um
+u_port2    13.3            7.9                  6.5 um
+u_port3    18.1            11.6                 17.7 um
+=========  ==============  ===================  ==================
+
+Read from the solver's current file (``ir/VDD.current.csv`` of the sign-off run), the 293 mA that
+enter ``u_port3`` through its M6-M7 vias come through three columns: 139 mA within 10 um of its
+centre, 62 mA at its west end and 41 mA at its east end, and 2 to 12 mA through each other 10 um. The
+partition draws evenly over its area; the solver takes its current at the middle and at the two end
+squares of each supply stripe of its LEF. Along the stripe that passes through the centre, the M6
+current rises from under 0.3 mA between vias to 2.3 mA next to the centre. The partitions' M7 grid
+puts a VSS strap over each partition's centre and the nearest VDD straps 2.7 um either side, which is
+the difference between the two rails.
+
+The figure therefore follows where the straps and the bumps fall against those three points, not the
+grid's drop under the partitions' load, and the item stands in ``signoff/pending`` as a tool row.
+Moving the bumps is not the block's to do, and the die area limit leaves no room to shift the
+partitions against them.
+
+Trial r24c built the top with the partitions' M7 grid at 2.7 um instead of 5.4 um, which puts a
+strap of each rail within 1.35 um of every such point. Run on r24c's layout with sign-off's own
+solver script, VDD read 2.26% and VSS 1.73%. Its routed repair left setup +0.9 ps and hold
++10.0 ps, and flat timing missed setup at SS by 6.4 ps on 57 ``rx0`` inputs into ``u_port0``, whose
+registers the clock balance left earlier than on r24. It was not adopted.
+
+The project's early analysis (``make ir-early``) runs the same solver on the top's power-stage grid
+with the bumps as 16 um pads and the extraction rules' resistances for M8 and M9. With each partition
+at its sign-off power of 181.2 mW instead of its macros' 46.5 mW (``make ir-signoff-load``, 744.7 mW
+without the top's own cells), it reads VDD 0.95% and VSS 1.17%; with the partitions' M7 grid at
+2.7 um, 0.86% and 1.07%. It stands in for the sign-off item.

@@ -66,3 +66,4 @@ r23,2026-12-26,ntb_port,2b51aee,routed repair,8,81216,18764,20899,8.2,0,10.1,0,0
 r24a,2026-12-26,ntb_top,0d7254a,routed repair,8,16746,7067,128078,37.1,0,10.2,0,1,on r23's views with the grid of r22: one M6 spacing error in every routed stage where a core M7 strap crossed the east edge of u_port0; not adopted
 r24b,2026-12-26,ntb_top,aa07416,routed repair,8,16746,7067,128059,15.4,0,10.2,0,0,as r24a with the core M7 straps at the offset furthest from the partition edges (5.0 um); flat hold -2.3 (FF) on 24 egress outputs of u_xlate1 in both modes against the partitions' reference register; flat setup +8.3 (SS); not adopted
 r24,2026-12-26,ntb_top,4b65bcb,routed repair,8,16746,7067,128162,15.3,0,10.1,0,0,as r24b with the outputs held against the reference of flat timing in every routed repair pass; 3350 hold buffers; flat setup +6.7 (SS) and hold +6.5 (FF); shift hold +5.6 (FF); top skew 11.9/10.9; pair +1.0/-3.2; partition insertion 13.0/15.4 (layout report); die 898.18 x 198.72 um
+r24c,2026-12-26,ntb_top,78c7064,routed repair,8,16746,7067,128343,0.9,0,10.0,0,0,trial as r24 with the partitions' M7 grid at 2.7 um instead of 5.4 (flow/ntb_top/settings.tcl m7_block_pitch; not committed); sign-off's IR solver on its layout read VDD 2.26% and VSS 1.73% against 2.88% and 1.84% on r24; flat setup -6.4 (SS) on 57 rx0 inputs of u_port0; not adopted (run record Outline at 66% for the repaired partition)
