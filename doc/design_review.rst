@@ -171,10 +171,12 @@ First review
      - medium
      - 0.5% in the partition and 2.5% at the top. The top's M8 and M9 mesh is 2.0 um straps, a pair
        every 6.4 um, over the whole block (run r15).
-     - The early drop on the floorplan grid (``make ir-early``) gives 0.29% and 0.33% at the top (run
-       r16) and 0.13% and 0.14% in the partition (run r15). Sign-off ``ir`` gives 0.45% (VDD) and
-       0.46% (VSS) in the partition (run r15), and 2.20% and 2.08% at the top with each partition at
-       180.1 mW (run r16). These rest on the SRAMs' typical-only power and are estimates.
+     - The early drop on the floorplan grid (``make ir-early``) gives 0.31% and 0.32% at the top and
+       0.11% and 0.14% in the partition (runs r24 and r23), and 0.95% and 1.17% at the top with each
+       partition at its sign-off power (``make ir-signoff-load``). Sign-off ``ir`` gives 0.41% (VDD)
+       and 0.46% (VSS) in the partition (run r23), and 2.88% and 1.84% at the top with each partition
+       at 181.2 mW (run r24), VDD open as a tool row (Open after sign-off). These rest on the SRAMs'
+       typical-only power and are estimates.
    * - R16
      - the kit's 128 x 64 register file model is single-port
      - Its simulation model ORs each write, so the link rows, two entries behind the write mask, cannot
@@ -313,8 +315,10 @@ that their repair raised. The faults are fixed in the specification and the RTL.
 Open after sign-off
 -------------------
 
-One item stays open: the partition's starting utilization of 69.8% against the planned 66% (R19),
-listed as pending with its figure. The last two items before it were closed after release 1.0:
+One item stays open: the top's drop on VDD, 2.88% against 2.5% in the whole sign-off of r24, which
+sign-off's solver reads at the points where it draws the partitions' current. It stands in
+``signoff/pending`` as a tool row, and the top's early drop at the partitions' sign-off power stands in
+(plan, IR drop). These items were closed after release 1.0:
 
 =====================================  ==========================================================  =====
 item                                   closed by                                                   run
@@ -324,6 +328,10 @@ flat setup at SS, functional mode      hold repair at the top fitted to the bala
 r19)                                   +7.1 ps at FF
 AXI read during a core reset (R7)      read case of the config run; SLVERR checked, coverage       bench
                                        point reached
+starting utilization of the repaired   outline derived at 66% within the widened die area limits   r23
+partition (69.8% on r21, R19)          (plan, Partition floorplan); 66.0% at the start
+flat hold at FF, egress outputs        outputs held against the reference of flat timing in the    r24
+(-2.3 ps on 24 outputs on r24b)        routed repair (plan, Hold repair at the top); +6.5 ps
 =====================================  ==========================================================  =====
 
 The partition's clock skew (48.5 ps at SS and 30.5 ps at FF on r15) was closed on r18 at 16.3 ps at

@@ -21,7 +21,7 @@ Placement and pins
 ------------------
 
 Every signal pin stands on the edge that faces its partner, and the east edge has none. The counts
-below are those of the final layout of run r17, as its DEF and the layout report give them.
+below are those of the final layout of run r24, as its DEF gives them.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +39,7 @@ below are those of the final layout of run r17, as its DEF and the layout report
    * - south
      - 2,660
      - ingress ``rx{p}_*`` (2,576), credit return ``crd{p}_*`` (84)
-     - M3 for 1,536 of the ``rx{p}_data`` pins, M5 for the other 1,124
+     - M3 for 1,792 of the ``rx{p}_data`` pins, M5 for the other 868
    * - west
      - 133
      - AXI4-Lite ``s_axi_*`` (120), ``aclk``, ``rst_n``, ``aresetn``, ``test_mode``, ``scan_en``,
@@ -49,7 +49,7 @@ below are those of the final layout of run r17, as its DEF and the layout report
 The pins of port ``p`` and the scan pins of partition ``p`` stand over that partition, in port order
 from west to east, and ``clk`` stands at the centre of the north edge. The supplies are the M9 straps
 (see Power). Each partition has 795 pins on its north edge and 665 on its south edge, on M3 and M5,
-with its supplies on its M6 straps (run r15). They are internal to the block.
+with its supplies on its M6 straps. They are internal to the block.
 
 .. list-table::
    :header-rows: 1
@@ -108,14 +108,17 @@ without synchronizers, and the constraints add those 20 ps to their uncertainty 
 28 ps for hold). A generator that cannot hold the pair within 20 ps calls for the block to be timed
 again with its figure.
 
-Inside the block the registers are clocked at a mean of 619.2 ps after the ``clk`` pin at SS and
-330.1 ps at FF, and the ``aclk`` registers at 622.6 ps and 331.2 ps after the ``aclk`` pin, midway
-between early and late (run r22, hand-off views of ``make handoff``). The partitions' registers lie
-within 4.5 ps (SS) and 13.8 ps (FF) of the top's own (layout report). The port budgets
-count from those mean arrivals, so the chip's clock tree must feed each clock pin of the block that
-much ahead of its partners' registers, or take the difference out of the partners' budgets. The
-hand-off constraints give the arrival of each corner as a number. The ``aclk`` registers sit 0.9 ps
-(SS) and -0.4 ps (FF) from the ``clk`` registers' late mean (run r22, layout report).
+Inside the block the top's registers are clocked at a mean of 652.8 ps after the ``clk`` pin at SS
+and 350.7 ps at FF, and the ``aclk`` registers at 656.1 ps and 349.0 ps after the ``aclk`` pin, midway
+between early and late (hand-off views of ``make handoff``). The partitions' registers lie within
+13.0 ps (SS) and 15.4 ps (FF) of the top's own (layout report), on average 13.6 ps later at FF. The
+port budgets count from the mean arrival of every register of the block, so the chip's clock tree
+must feed each clock pin of the block that much ahead of its partners' registers, or take the
+difference out of the partners' budgets. The hand-off constraints give the arrival of each corner as
+a number, but that number is the mean of the top's own registers: the partitions', which the sign-off
+counts too, are left out, so at FF the hand-off files count the budgets from about 13 ps earlier than
+the sign-off does. The ``aclk`` registers sit 1.0 ps (SS) and -3.2 ps (FF) from the ``clk`` registers'
+late mean (layout report).
 
 In scan shift mode (``test_mode`` and ``scan_en`` high) the tester drives the 100 MHz scan clock into
 both clock pins, and the whole block shifts on it (see Test).
@@ -219,7 +222,7 @@ Power
 -----
 
 The block's supply pins are its M9 straps, 2.0 um wide and running the full height of the core, a
-strap of each rail every 6.4 um across the whole width (136 ``VDD`` and 137 ``VSS`` straps, run r17).
+strap of each rail every 6.4 um across the whole width (140 ``VDD`` and 140 ``VSS`` straps).
 The first ``VDD`` strap lies at x = 5.28 um and the first ``VSS`` strap at x = 2.08 um. M8 straps of the
 same width and pitch run across them, and through M7 the mesh feeds the top's grid and each
 partition's M6 straps. The chip connects to the M9 straps only.
@@ -234,14 +237,19 @@ The 3% static drop allowed on each rail is shared between the levels, because th
 =========  ======  =========  ==================================  ========================
 level      share   at 0.63 V  measured at sign-off (VDD, VSS)      run
 =========  ======  =========  ==================================  ========================
-partition  0.5%    3.2 mV     0.45%, 0.46%                        r21, 181.7 mW a partition
-top        2.5%    15.8 mV    2.22%, 2.10%                        r22, 784.5 mW in all
+partition  0.5%    3.2 mV     0.41%, 0.46%                        r23, 181.2 mW a partition
+top        2.5%    15.8 mV    2.88%, 1.84%                        r24, 782.8 mW in all
 =========  ======  =========  ==================================  ========================
 
 The two shares take the whole 3%, so the chip must hold each rail at the block's M9 straps, under
 every bump, at its full value (0.63 V at SS). The drop of the package and of the chip's own grid
 above the bumps is outside the block's 3% and comes out of the chip's own budget. Added worst to
-worst, the two levels give 2.68% on ``VDD`` and 2.56% on ``VSS``.
+worst, the sign-off figures give 3.29% on ``VDD`` and 2.30% on ``VSS``. The top's ``VDD`` figure
+misses its share and is open: sign-off's solver takes each partition's current at the middle and the
+ends of each of its supply stripes, and the worst node is such a point of ``u_port3``, while the top's
+own cells see at most 1.40%. The top's early analysis with each partition at its sign-off power, with
+the bumps as 16 um pads, gives 0.95% and 1.17% (run record "Outline at 66% for the repaired
+partition").
 
 The power is that of the bench's sustained workload at SS. For the analysis each 128 x 64, 256 x 64
 and 256 x 32 macro draws 2.5 mW and each 256 x 128 macro 4 mW, on top of the power that the SRAMs'

@@ -791,6 +791,12 @@ top        early, power stage of run r15          206 mW    0.29%    0.33%    2.
 partition  sign-off, final layout of run r15      180 mW    0.45%    0.46%    0.5%   passes
 top        sign-off, final layout of run r16      779 mW    2.20%    2.08%    2.5%   passes
 top        sign-off, final layout of run r17      780 mW    2.20%    2.08%    2.5%   passes
+partition  sign-off, final layout of run r23      181 mW    0.41%    0.46%    0.5%   passes
+top        early, r24's grid, sign-off partition  745 mW    0.95%    1.17%    2.5%   passes
+           power (``make ir-signoff-load``)
+top        sign-off, final layout of run r24      783 mW    2.88%    1.84%    2.5%   VDD fails
+top        sign-off, trial r24c, partition M7     783 mW    2.26%    1.73%    2.5%   passes
+           at 2.7 um
 =========  =====================================  ========  =======  =======  =====  =======
 
 Without partitions, the top's worst point on the r12 layout was a LUT, whose 5.7 mW there counts its
@@ -813,6 +819,15 @@ the r15 mesh of 2.0 um straps a pair every 6.4 um covers about 60%, and the same
 0.78% and 0.91%. Sign-off on the routed r15 top, with each partition at the 180.1 mW of its own run,
 read 2.20% and 2.08%, so the trial read low there; with the partition's 0.45% the two levels add
 to 2.65% of the 3% allowed.
+
+On r24 the top's sign-off reads 2.88% on VDD, at ``u_port3``. Sign-off's solver draws each
+partition's current at the middle and at the two end squares of each supply stripe of the
+partition's LEF, so over 80% of it enters through the vias of three columns. The partitions' M7
+grid puts a VSS strap over each centre and the nearest VDD straps 2.7 um away, which makes VDD the
+worse rail, and the figure follows where the partitions' centres fall against the bump columns
+(13.2 and 13.3 mV at 4.9 and 6.5 um, 17.0 and 18.1 mV at 19.3 and 17.7 um). The item is open as a
+tool row, and the top's early drop at the partitions' sign-off power stands in (run record "Outline
+at 66% for the repaired partition").
 
 Not analysed:
 
