@@ -47,7 +47,7 @@ from their sign-off, unless a row names another run. The layouts were built from
   count the port budgets from the mean arrival of the top's own registers, about 13 ps at FF before
   the mean of all registers that the sign-off uses (integration notes, Clocks); the simulator exits 0
   when the top bench prints its failure verdict, so the verdict lines decide; the landing check took
-  34.9 minutes on a clean clone (Building), against the 30 that CI aims at.
+  34.9 and 40.8 minutes on clean clones (Building), against the 30 that CI aims at.
 
 Targets and results
 -------------------
@@ -126,7 +126,8 @@ beside synthesis and layout, which keep 8 threads, and then the checks on the fi
 lanes. On a clean clone of commit 4fec139, with an empty HOME and 8 threads, the landing check
 passed 30 of 30 steps in 34.9 minutes, against the 30 that CI aims at, and its build gave the final
 DEFs of r23 and r24 byte for byte. That run shared the machine with the top's whole sign-off (8
-jobs); on an earlier commit with a shorter bench and the machine to itself it took 31.5 minutes. The
+jobs). On a clean clone of commit f62381b, with no other run of the project on the machine, it passed 30 of 30 in 40.8
+minutes, with the same final DEFs; the function sign-off of the top alone took that long. The
 function sign-off of the top (6 jobs), whose mutant check takes most of its time, runs beside the
 flow and the checks on the final layouts and is the longest step. CI time stays open: the project
 found no way to shorten that step other than leaving it out of the landing check.
