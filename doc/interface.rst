@@ -454,6 +454,7 @@ While a domain is contained:
 - Its queued TLPs are flushed without credit or ordering checks. Their slots and entries are freed and
   their quota and pool charges are returned, but nothing leaves on ``tx`` and no lookup is made.
 - A TLP to it that was already being stored is queued and then flushed.
+- A TLP of it that was granted before it was contained still leaves, once ``tx{p}_ready`` allows it.
 
 Software releases a domain by writing 1 to its bit of ``CONTAIN_RELEASE``. The release takes effect only
 when all three queues of the domain are empty. Otherwise the write is ignored, the status bit stays set,
