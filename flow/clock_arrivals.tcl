@@ -2,7 +2,8 @@
 # routed repair.
 
 # ARRIVALS
-# Midpoint and late arrival of a clock's rising edge at each pin, by corner.
+# Midpoint, late and early arrival of a clock's rising edge at each pin, by
+# corner.
 proc clock_arrivals {pins clock corner} {
   set found [dict create]
   set head "($clock ^) r "
@@ -12,7 +13,7 @@ proc clock_arrivals {pins clock corner} {
     if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
       error "clock balance: no arrival of $clock at [get_full_name $pin] in $corner"
     }
-    dict set found $pin [list [expr {($early + $late) / 2.0}] $late]
+    dict set found $pin [list [expr {($early + $late) / 2.0}] $late $early]
   }
   return $found
 }

@@ -27,13 +27,15 @@ if {[info exists balance_rounds] && $eco_from eq "8_stray"} {
 }
 
 # PORT HOLD BUFFERS
-# The hold repairs before routing pad the paths to the output ports against
-# the tree as the clock-tree stage left it, and the clock balance above then
+# The hold repairs before routing pad the paths from the input ports and to
+# the output ports against the tree as the clock-tree stage left it and
+# against the top's own reference register, and the clock balance above then
 # moves the registers' arrivals by tens of ps. Such a hold buffer costs setup
 # at SS about three times its delay at FF. Where a level sets
 # port_hold_recovery, the first pass takes out, after the balance, every hold
-# buffer that serves one output port alone, routes the change, and leaves the
-# routed repair below to put back what hold needs on the balanced tree.
+# buffer that serves one port alone, routes the change, and leaves the routed
+# repair below to put back what hold needs on the balanced tree against the
+# flat reference (port_reference.tcl).
 proc single_input {inst} {
   set inputs {}
   foreach iterm [$inst getITerms] {
@@ -47,9 +49,49 @@ proc single_input {inst} {
   return [lindex $inputs 0]
 }
 
+proc single_output {inst} {
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend outputs $iterm
+    }
+  }
+  if {[llength $outputs] != 1} {
+    return ""
+  }
+  return [lindex $outputs 0]
+}
+
 proc port_hold_buffers {} {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set net [$bterm getNet]
+      # On from the port through cells of one input and one output, each net
+      # with one load.
+      while {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] == 2} {
+        set load ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            set load $iterm
+          }
+        }
+        if {$load eq ""} {
+          break
+        }
+        set inst [$load getInst]
+        set output [single_output $inst]
+        if {[single_input $inst] eq "" || $output eq ""} {
+          break
+        }
+        set next [$output getNet]
+        if {[string match HB* [[$inst getMaster] getName]] && $next ne "NULL" && [llength [$next getBTerms]] == 0} {
+          lappend found $inst
+        }
+        set net $next
+      }
+      continue
+    }
     if {[$bterm getIoType] ne "OUTPUT"} {
       continue
     }
@@ -82,7 +124,7 @@ proc port_hold_buffers {} {
 proc remove_port_hold_buffers {} {
   global filler_masters build_dir platform_dir eco_to
   set found [port_hold_buffers]
-  puts "port hold buffers: [llength $found] serve one output port alone"
+  puts "port hold buffers: [llength $found] serve one port alone"
   if {![llength $found]} {
     return
   }

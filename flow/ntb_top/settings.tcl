@@ -92,8 +92,8 @@ set hold_margin 10                            ;# ps, covers the 4 to 6 ps lost i
 # path to an egress port, and each costs about three times its FF delay at SS
 # (run record Hold buffers at the top's ports).
 set hold_repair_args {-hold_missed_only}
-# Hold buffers that serve one output port alone are taken out after the routed
-# clock balance, which moves the arrivals that they were sized for.
+# Hold buffers that serve one port alone are taken out after the routed clock
+# balance, which moves the arrivals that they were sized for.
 set port_hold_recovery 1
 set eco_hold_margin 10                        ;# ps, the same margin on extracted wires
 set eco_setup_margin 30                       ;# ps, partition outputs at the ports lose up to 25 ps of CRPR in flat timing
