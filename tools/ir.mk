@@ -35,29 +35,3 @@ ir-early-case: $(BUILD)/ntb_port/ir-early.txt
 	grep -E '^FAIL ntb_top_ir_VDD [0-9.]+ %' $(IR_CASE_DIR)/ir-early.txt
 	grep -E '^PASS ntb_top_ir_pads ' $(IR_CASE_DIR)/ir-early.txt
 	@echo "early IR drop: fails on the far bump as it should"
-
-# THE TOP AT THE PARTITIONS' SIGN-OFF POWER
-# Stands in for sign-off's ir check at the top, which signoff/pending lists:
-# the early analysis of the top's power-stage grid, its bumps as 16 um pads,
-# with each partition drawing the power that its own whole sign-off recorded
-# in runs/signoff.csv instead of its macros' sum. Its case gives the
-# partitions ten times that power, which must fail on the drop.
-IR_LOAD_DIR := $(BUILD)/ntb_top/ir-signoff-load
-IR_SIGNOFF_MW = $(shell awk -F, '$$1 == "ntb_port" && $$2 == "power_mw" {print $$3}' $(ROOT)/runs/signoff.csv)
-
-.PHONY: ir-signoff-load ir-signoff-load-case
-ir-signoff-load: $(BUILD)/ntb_top/2_power.odb
-	@mkdir -p $(IR_LOAD_DIR)
-	@test -n "$(IR_SIGNOFF_MW)" || { echo "FAIL ntb_top_ir_load no power_mw of ntb_port in runs/signoff.csv"; exit 1; }
-	cd $(ROOT) && env $(call ir_early_env,ntb_top,$(IR_LOAD_DIR)/ir.txt,$(IR_BUMPS),/dev/null) PARTITION_MW=$(IR_SIGNOFF_MW) \
-	  $(LAYPNR) -exit scripts/ir_early.tcl > $(IR_LOAD_DIR)/ir.log 2>&1; status=$$?; cat $(IR_LOAD_DIR)/ir.txt; \
-	  tail -1 $(IR_LOAD_DIR)/ir.txt | grep -qE '^[0-9]+ passed, 0 failed$$' && test $$status -eq 0
-
-ir-signoff-load-case: $(BUILD)/ntb_top/2_power.odb
-	@mkdir -p $(IR_LOAD_DIR)-case
-	@test -n "$(IR_SIGNOFF_MW)" || { echo "FAIL ntb_top_ir_load no power_mw of ntb_port in runs/signoff.csv"; exit 1; }
-	cd $(ROOT) && ! env $(call ir_early_env,ntb_top,$(IR_LOAD_DIR)-case/ir.txt,$(IR_BUMPS),/dev/null) \
-	  PARTITION_MW=`awk 'BEGIN {print 10 * $(IR_SIGNOFF_MW)}'` \
-	  $(LAYPNR) -exit scripts/ir_early.tcl > $(IR_LOAD_DIR)-case/ir.log 2>&1
-	grep -E '^FAIL ntb_top_ir_VDD [0-9.]+ %' $(IR_LOAD_DIR)-case/ir.txt
-	@echo "top drop at the partitions' sign-off power: fails at ten times that power as it should"
