@@ -34,7 +34,7 @@ RELEASE ?=
 SIGNOFF_FLAGS := $(if $(RELEASE),--release)
 OWN_PENDING := $(if $(RELEASE),FLOW_PENDING=/dev/null FLAT_PENDING=/dev/null IR_PENDING=/dev/null LAYOUT_PENDING=/dev/null \
   FLOORPLAN_PENDING=/dev/null)
-OWN_CHECKS := floorplan-check unit-benches reset-sim latency-check scan-shift flat-timing layout-report ir-early ir-signoff-load handoff
+OWN_CHECKS := floorplan-check unit-benches reset-sim latency-check scan-shift flat-timing layout-report ir-early handoff
 OWN_CASES := $(addsuffix -case,$(OWN_CHECKS)) flow-check-case equivalence-case vt-mix-case
 
 # signoff_level: one level's whole sign-off on layouts already built; only

@@ -107,8 +107,7 @@ foreach inst [$block getInsts] {
 
 # LOADS
 # Macros draw the limits' figures. A partition draws what its own early run
-# summed for it, or PARTITION_MW where that is given. Cells are not placed yet
-# and draw nothing.
+# summed for it. Cells are not placed yet and draw nothing.
 set partition_mw [dict create]
 set total_mw 0.0
 foreach inst [$block getInsts] {
@@ -119,14 +118,6 @@ foreach inst [$block getInsts] {
   if {[dict exists $macro_mw $master]} {
     set power [dict get $macro_mw $master]
   } else {
-    if {![dict exists $partition_mw $master] && [info exists ::env(PARTITION_MW)] && $::env(PARTITION_MW) ne ""} {
-      # A partition's power given outright, such as that of its own sign-off.
-      if {![string is double -strict $::env(PARTITION_MW)] || $::env(PARTITION_MW) <= 0} {
-        verdict load 0 "PARTITION_MW is not a power in mW: '$::env(PARTITION_MW)'"
-        finish
-      }
-      dict set partition_mw $master $::env(PARTITION_MW)
-    }
     if {![dict exists $partition_mw $master]} {
       set partition_report [file join $build_root $master ir-early.txt]
       if {![file exists $partition_report]
