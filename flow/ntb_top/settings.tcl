@@ -39,7 +39,7 @@ set m6_width 0.288
 set m6_pitch 3.6
 set m7_width 0.544
 set m7_pitch 10.8
-set m7_block_pitch 5.4                        ;# over the partitions
+set m7_block_pitch 2.7                        ;# over the partitions
 set mesh_width 2.0                            ;# M8 and M9, the widest the rules allow
 set mesh_pitch 6.4                            ;# 1.2 um between the straps of the two rails
 
