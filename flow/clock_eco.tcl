@@ -330,6 +330,7 @@ proc sample_pins {pins} {
 # wires, from the root down, then the cells before the partitions' pins and
 # the aclk delay, then routes the changed cells and extracts again. A
 # partition whose driver alone cannot reach the aim gets one more buffer.
+set lifted [dict create]
 set aim [aims]
 puts "clock balance aim: [dict map {corner values} $aim {format {%.1f %.1f} {*}$values}]"
 balance_report "clock balance before" $aim
@@ -354,11 +355,48 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
       insert_buffer -buffer_cell $balance_block_buffer -load_pins $pin -buffer_name $name -net_name $name
       incr changed
     }
-    foreach inst [block_chain $pin] {
+    set chain [block_chain $pin]
+    foreach inst $chain {
       lassign [best_size $inst block [list $pin] $aim] start best cost
       if {$best ne $start} {
         incr changed
         puts "clock balance: [get_full_name $inst] before [get_full_name $pin] $start -> $best, [format %.1f $cost] ps off"
+      }
+    }
+    # A partition still more than balance_block_lift late at both corners
+    # with its own chain at its best size is held back by the buffer that
+    # feeds the chain, which it shares with other sinks. Once for each
+    # partition, the chain's head moves onto the net that feeds that buffer,
+    # one level up the tree; the next round's sizing, with a delay buffer
+    # where the partition is then early, brings it to the aim.
+    set name [get_full_name $pin]
+    if {[info exists balance_block_lift] && ![dict exists $lifted $name]
+        && [tcl::mathfunc::min {*}[group_offsets block [list $pin] $aim]] > $balance_block_lift} {
+      set db_block [ord::get_db_block]
+      if {[llength $chain]} {
+        set head [[$db_block findInst [get_full_name [lindex $chain end]]] findITerm A]
+      } else {
+        set head [[$db_block findInst [get_full_name [get_property $pin instance]]] findITerm [get_property $pin lib_pin_name]]
+      }
+      set old_net [$head getNet]
+      set shared ""
+      foreach iterm [$old_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set shared [$iterm getInst]
+        }
+      }
+      if {$shared ne "" && [string match BUFx* [[$shared getMaster] getName]]} {
+        set upper [[$shared findITerm A] getNet]
+        foreach net [list $old_net $upper] {
+          if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+        }
+        $head disconnect
+        $head connect $upper
+        dict set lifted $name 1
+        incr changed
+        puts "clock balance: $name moved from [$old_net getName] up onto [$upper getName], ahead of [$shared getName]"
       }
     }
   }

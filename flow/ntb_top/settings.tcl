@@ -80,6 +80,7 @@ set clock_pair_buffers_max 40
 # ended with the groups' means up to 12 ps apart and 20.3 ps of skew at SS.
 set balance_rounds 4
 set balance_tolerance 4.0                     ;# ps at either corner
+set balance_block_lift 10.0                   ;# ps at both corners, late partition moved up the tree
 set balance_max_slew 60.0                     ;# ps at a sink
 set balance_block_buffer BUFx4_ASAP7_75t_R
 
