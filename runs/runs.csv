@@ -67,3 +67,9 @@ r24a,2026-12-26,ntb_top,0d7254a,routed repair,8,16746,7067,128078,37.1,0,10.2,0,
 r24b,2026-12-26,ntb_top,aa07416,routed repair,8,16746,7067,128059,15.4,0,10.2,0,0,as r24a with the core M7 straps at the offset furthest from the partition edges (5.0 um); flat hold -2.3 (FF) on 24 egress outputs of u_xlate1 in both modes against the partitions' reference register; flat setup +8.3 (SS); not adopted
 r24,2026-12-26,ntb_top,4b65bcb,routed repair,8,16746,7067,128162,15.3,0,10.1,0,0,as r24b with the outputs held against the reference of flat timing in every routed repair pass; 3350 hold buffers; flat setup +6.7 (SS) and hold +6.5 (FF); shift hold +5.6 (FF); top skew 11.9/10.9; pair +1.0/-3.2; partition insertion 13.0/15.4 (layout report); die 898.18 x 198.72 um
 r24c,2026-12-26,ntb_top,78c7064,routed repair,8,16746,7067,128343,0.9,0,10.0,0,0,trial as r24 with the partitions' M7 grid at 2.7 um instead of 5.4 (flow/ntb_top/settings.tcl m7_block_pitch; not committed); sign-off's IR solver on its layout read VDD 2.26% and VSS 1.73% against 2.88% and 1.84% on r24; flat setup -6.4 (SS) on 57 rx0 inputs of u_port0; not adopted (run record Outline at 66% for the repaired partition)
+r25a,2026-12-27,ntb_top,f1acf89,routed repair,8,16746,7067,128302,1.5,0,10.1,0,0,trial on f1acf89 with uncommitted scripts: partitions' M7 grid at 2.7 um and the routed repair's inputs moved to the flat reference; hold buffers serving one input port taken out only behind its port buffer (675 in all); flat setup -1.8 (SS) on 5 rx0 inputs of u_port0 each behind an HB4 cell on the port's own net; not adopted (run record The top's drop and the input ports' reference)
+r25b,2026-12-27,ntb_top,f1acf89,routed repair,8,16746,7067,128285,8.9,0,10.1,0,0,trial as r25a with those HB4 cells taken out too (926); the scripts of c269ea5 and the grid of 1fb1bca before their comments were edited; flat setup +8.2 (SS) hold +6.6 (FF) shift hold +7.1 (FF); sign-off ir alone VDD 2.26% VSS 1.73% at u_port3; layout report partition insertion 21.2/23.3 at u_port0 against 20; not adopted
+r25c,2026-12-27,ntb_top,1fb1bca,clock balance,8,16746,7067,,,,,,,trial: aim moved later while a partition stays over 12 ps late; flip-flop skew 29.4 ps at SS after five balance rounds; stopped before the routed repair; not committed
+r25d,2026-12-27,ntb_top,1fb1bca,routed repair,8,16746,7067,128237,18.9,0,10.1,0,0,trial: the shared buffer above a late partition sized for it (not committed); layout report skew 23.7 ps at SS against 20; u_port0 +5.8/+17.9; not adopted
+r25e,2026-12-27,ntb_top,1fb1bca,clock balance,8,16746,7067,,,,,,,trial: r25d with eight balance rounds; skew at SS 17.9 then 31.0 ps in rounds five and six; stopped; not committed
+r25f,2026-12-27,ntb_top,1659db2,routed repair,8,16746,7067,128210,14.0,0,10.1,0,0,partitions' M7 grid at 2.7 um; inputs moved to the flat reference; hold buffers serving one port taken out after the balance (926) and 1986 put back; late partitions moved up the tree (u_port0 and u_port3); 2979 hold buffers; flat setup +8.3 (SS) hold +4.5 (FF) shift hold +6.2 (FF); skew 13.6/14.2; pair +2.4/-0.2; partition insertion 8.0/11.8 (layout report); routing stage -4.2/+9.8 on estimates

@@ -47,16 +47,16 @@ ntb_top,bench_uneven_egress_gbps,2349
 ntb_top,bench_write_512_egress_beats_per_cycle,1
 ntb_top,bench_write_512_ingress_beats_per_cycle,1
 ntb_top,bench_young_read_wait_cycles,16
-ntb_top,cell_area_um2,4044.91
+ntb_top,cell_area_um2,4092.8
 ntb_top,core_area_um2,176122
 ntb_top,die_area_um2,178487
 ntb_top,excepted_endpoints,4
 ntb_top,exceptions,7
-ntb_top,hold_slack_ns,0.001433
+ntb_top,hold_slack_ns,0.008476
 ntb_top,max_delays_ns,0.869565
 ntb_top,period_ns,0.869565
-ntb_top,power_mw,782.849
-ntb_top,setup_slack_ns,0.017637
+ntb_top,power_mw,783.302
+ntb_top,setup_slack_ns,0.009539
 ntb_top,synth_cells,16746
 ntb_top,timed_endpoints,40507
-ntb_top,wire_length_um,427560
+ntb_top,wire_length_um,429446
