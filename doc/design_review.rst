@@ -172,11 +172,11 @@ First review
      - 0.5% in the partition and 2.5% at the top. The top's M8 and M9 mesh is 2.0 um straps, a pair
        every 6.4 um, over the whole block (run r15).
      - The early drop on the floorplan grid (``make ir-early``) gives 0.31% and 0.32% at the top and
-       0.11% and 0.14% in the partition (runs r24 and r23), and 0.95% and 1.17% at the top with each
-       partition at its sign-off power (``make ir-signoff-load``). Sign-off ``ir`` gives 0.41% (VDD)
-       and 0.46% (VSS) in the partition (run r23), and 2.88% and 1.84% at the top with each partition
-       at 181.2 mW (run r24), VDD open as a tool row (Open after sign-off). These rest on the SRAMs'
-       typical-only power and are estimates.
+       0.11% and 0.14% in the partition (runs r24 and r23). Sign-off ``ir`` gives 0.41% (VDD) and
+       0.46% (VSS) in the partition (run r23), and 2.26% and 1.73% at the top with each partition
+       at 181.2 mW and the partitions' M7 grid at 2.7 um (run r25f), so the levels add to 2.67% and
+       2.19% of the 3%. On r24, with that grid at 5.4 um, the top's VDD read 2.88% (plan, IR drop).
+       These rest on the SRAMs' typical-only power and are estimates.
    * - R16
      - the kit's 128 x 64 register file model is single-port
      - Its simulation model ORs each write, so the link rows, two entries behind the write mask, cannot
@@ -315,10 +315,7 @@ that their repair raised. The faults are fixed in the specification and the RTL.
 Open after sign-off
 -------------------
 
-One item stays open: the top's drop on VDD, 2.88% against 2.5% in the whole sign-off of r24, which
-sign-off's solver reads at the points where it draws the partitions' current. It stands in
-``signoff/pending`` as a tool row, and the top's early drop at the partitions' sign-off power stands in
-(plan, IR drop). These items were closed after release 1.0:
+No item stays open. These items were closed after release 1.0:
 
 =====================================  ==========================================================  =====
 item                                   closed by                                                   run
@@ -332,6 +329,11 @@ starting utilization of the repaired   outline derived at 66% within the widened
 partition (69.8% on r21, R19)          (plan, Partition floorplan); 66.0% at the start
 flat hold at FF, egress outputs        outputs held against the reference of flat timing in the    r24
 (-2.3 ps on 24 outputs on r24b)        routed repair (plan, Hold repair at the top); +6.5 ps
+the top's VDD drop (2.88% against      partitions' M7 grid at 2.7 um (plan, IR drop): 2.26% and    r25f
+2.5% on r24, R15)                      1.73%; inputs timed from the flat reference and late
+                                       partitions moved up the tree, which the new grid needed
+                                       (plan, Hold repair at the top, Top clock structure);
+                                       flat setup +8.3 ps at SS
 =====================================  ==========================================================  =====
 
 The partition's clock skew (48.5 ps at SS and 30.5 ps at FF on r15) was closed on r18 at 16.3 ps at

@@ -7,7 +7,7 @@ The block measures 898.18 x 198.72 um (4.52:1), and each of its four ``ntb_port`
 facing the ports' transaction layers, and the switch core lies beyond the north edge. These notes
 give what the chip must provide around the block and what software must keep to. The pins themselves
 are specified in the interface specification. They describe the layouts of runs r23 (partition) and
-r24 (top), whose sign-off the README gives. A figure that names no run is from those layouts.
+r25f (top), whose sign-off the README gives. A figure that names no run is from those layouts.
 Release 1.1 (commit a772f29, runs r18 and r20) and release 1.0 (commit 6880e07, runs r15 and r17)
 had a smaller outline of 875.07 x 194.94 um with partitions of 212.22 x 133.38 um, the same pins in
 the same order, and initial credits of 32 data slots for the posted and completion classes where
@@ -21,7 +21,7 @@ Placement and pins
 ------------------
 
 Every signal pin stands on the edge that faces its partner, and the east edge has none. The counts
-below are those of the final layout of run r24, as its DEF gives them.
+below are those of the final layout of run r25f, as its DEF gives them.
 
 .. list-table::
    :header-rows: 1
@@ -108,17 +108,17 @@ without synchronizers, and the constraints add those 20 ps to their uncertainty 
 28 ps for hold). A generator that cannot hold the pair within 20 ps calls for the block to be timed
 again with its figure.
 
-Inside the block the top's registers are clocked at a mean of 652.8 ps after the ``clk`` pin at SS
-and 350.7 ps at FF, and the ``aclk`` registers at 656.1 ps and 349.0 ps after the ``aclk`` pin, midway
+Inside the block the top's registers are clocked at a mean of 692.5 ps after the ``clk`` pin at SS
+and 374.2 ps at FF, and the ``aclk`` registers at 697.1 ps and 375.2 ps after the ``aclk`` pin, midway
 between early and late (hand-off views of ``make handoff``). The partitions' registers lie within
-13.0 ps (SS) and 15.4 ps (FF) of the top's own (layout report), on average 13.6 ps later at FF. The
-port budgets count from the mean arrival of every register of the block, so the chip's clock tree
-must feed each clock pin of the block that much ahead of its partners' registers, or take the
-difference out of the partners' budgets. The hand-off constraints give the arrival of each corner as
-a number, but that number is the mean of the top's own registers: the partitions', which the sign-off
-counts too, are left out, so at FF the hand-off files count the budgets from about 13 ps earlier than
-the sign-off does. The ``aclk`` registers sit 1.0 ps (SS) and -3.2 ps (FF) from the ``clk`` registers'
-late mean (layout report).
+8.0 ps (SS) and 11.8 ps (FF) of the top's own (layout report), on average 3.6 ps earlier at SS and
+9.5 ps later at FF. The port budgets count from the mean arrival of every register of the block, so
+the chip's clock tree must feed each clock pin of the block that much ahead of its partners'
+registers, or take the difference out of the partners' budgets. The hand-off constraints give the
+arrival of each corner as a number, but that number is the mean of the top's own registers: the
+partitions', which the sign-off counts too, are left out, so the hand-off files count the budgets
+from about 9 ps earlier at FF, and about 3 ps later at SS, than the sign-off does. The ``aclk``
+registers sit 2.4 ps (SS) and -0.2 ps (FF) from the ``clk`` registers' late mean (layout report).
 
 In scan shift mode (``test_mode`` and ``scan_en`` high) the tester drives the 100 MHz scan clock into
 both clock pins, and the whole block shifts on it (see Test).
@@ -238,18 +238,19 @@ The 3% static drop allowed on each rail is shared between the levels, because th
 level      share   at 0.63 V  measured at sign-off (VDD, VSS)      run
 =========  ======  =========  ==================================  ========================
 partition  0.5%    3.2 mV     0.41%, 0.46%                        r23, 181.2 mW a partition
-top        2.5%    15.8 mV    2.88%, 1.84%                        r24, 782.8 mW in all
+top        2.5%    15.8 mV    2.26%, 1.73%                        r25f, 783.3 mW in all
 =========  ======  =========  ==================================  ========================
 
 The two shares take the whole 3%, so the chip must hold each rail at the block's M9 straps, under
 every bump, at its full value (0.63 V at SS). The drop of the package and of the chip's own grid
 above the bumps is outside the block's 3% and comes out of the chip's own budget. Added worst to
-worst, the sign-off figures give 3.29% on ``VDD`` and 2.30% on ``VSS``. The top's ``VDD`` figure
-misses its share and is open: sign-off's solver takes each partition's current at the middle and the
-ends of each of its supply stripes, and the worst node is such a point of ``u_port3``, while the top's
-own cells see at most 1.40%. The top's early analysis with each partition at its sign-off power, with
-the bumps as 16 um pads, gives 0.95% and 1.17% (run record "Outline at 66% for the repaired
-partition").
+worst, the sign-off figures give 2.67% on ``VDD`` and 2.19% on ``VSS``. The worst node of both rails
+is where ``u_port3`` takes its current, 14.3 and 10.9 mV; the figures follow where the partitions
+stand against the bump columns, between 9.1 and 14.3 mV on ``VDD`` (run record "The top's drop and
+the input ports' reference"). Over the partitions the top's M7 straps run a pair every 2.7 um. The
+figures hold for bump columns where the analysis puts them, ``VDD`` from x = 5.28 um and ``VSS``
+from x = 2.08 um, every 50 um (plan, IR drop); for a bump map whose columns stand elsewhere against
+the partitions the top's drop was not analysed.
 
 The power is that of the bench's sustained workload at SS. For the analysis each 128 x 64, 256 x 64
 and 256 x 32 macro draws 2.5 mW and each 256 x 128 macro 4 mW, on top of the power that the SRAMs'

@@ -631,6 +631,13 @@ extracted wires, at SS and FF together (run r17):
   4 ps of the aim at both corners (6 ps until run r19).
 - A buffer goes before each partition's pin, and it and the cells that feed only it are sized until
   the pin's arrival plus the table meets the aim.
+- A partition that still lies more than 10 ps after the aim at both corners, with those cells at
+  their best sizes, is held back by the buffer above them, which it shares with some of the top's
+  flip-flops. Once for each partition, the head of its chain then moves onto the net that feeds that
+  buffer, one level up the tree, and the next rounds size the chain, with its delay buffer, to the
+  aim. On run r25f, whose partitions' M7 grid moved the tree, this moved ``u_port0`` and
+  ``u_port3``; without it ``u_port0`` stayed 21.2 and 23.3 ps late (run r25b, run record "The top's
+  drop and the input ports' reference").
 - The ``aclk`` delay cells are resized until the ``aclk`` registers meet the aim.
 - Any buffer of either threshold, or any RVT clock gate, may be chosen, which gives steps of 1 to 5 ps
   near the chosen cell. A cell's step at SS is about twice its step at FF, close to the ratio of the
@@ -644,8 +651,9 @@ on the balanced partition's views with the balance at 4 ps and four rounds (6 ps
 left 20.3 ps at SS there), the top's skew is 17.7 ps at SS and 13.0 ps at FF, ``aclk`` is -0.1 and
 -2.5 ps from the ``clk`` mean, and the partitions' registers lie within 9.2 and 15.5 ps of the top's. On
 run r20 of release 1.1 the layout report gives 16.8 ps at SS and 11.2 ps at FF for the top's skew,
-0.9 and -1.9 ps for ``aclk``, and 9.7 and 15.8 ps for the partitions, and on run r24 11.9 and
-10.9 ps, 1.0 and -3.2 ps, and 13.0 and 15.4 ps. On r17 flat timing puts
+0.9 and -1.9 ps for ``aclk``, and 9.7 and 15.8 ps for the partitions, on run r24 11.9 and
+10.9 ps, 1.0 and -3.2 ps, and 13.0 and 15.4 ps, and on run r25f 13.6 and 14.2 ps, 2.4 and -0.2 ps,
+and 8.0 and 11.8 ps. On r17 flat timing puts
 the partitions' registers at 647.7 to 649.5 ps and the top's at 654.1 ps at SS (run record "Clock
 balance on extracted wires").
 
@@ -659,13 +667,13 @@ stages pad these paths against that tree. Each HB cell that they use costs about
 FF delay at SS, so that padding which the balanced tree no longer needs comes back as a setup miss
 at SS in flat timing (183 egress outputs, 26.0 ps, on run r19). Two settings of the top keep the
 padding to what the balanced tree needs (run r20, run record "Hold buffers at the top's ports"), and
-a third holds the outputs against the reference of flat timing:
+the routed repair times the ports against the reference of flat timing:
 
 - Every hold repair of the top brings the ends that miss the 10 ps margin to it and pads no end
   beyond it (``-hold_missed_only``).
 - Once the first routed repair pass has balanced the clock, it takes out every hold buffer that
-  serves one output port alone (1,896 on r20), routes the change, and the routed repair puts back
-  what the balanced tree needs on extracted wires (111, and 358 in the shift-mode pass).
+  serves one port alone, from an input port or to an output port (926 on r25f), routes the change,
+  and the routed repair puts back what the balanced tree needs on extracted wires.
 - Each routed repair pass holds the outputs that the core clock times against the reference that
   flat timing and sign-off use. Their port budgets take the mean clock arrival of every register of
   the layout, which the partitions' registers dominate, and the reference register is one of them,
@@ -674,8 +682,17 @@ a third holds the outputs against the reference of flat timing:
   late, from their pins and the views' tables, and gives these outputs that as a minimum output
   delay from the clock's source, with no CRPR credit, less the repair's hold margin. On run r24b,
   without it, flat timing missed hold at FF on 24 egress outputs by up to 2.3 ps while the top's
-  session met every hold check by 10 ps; on r24 flat hold at FF is +6.5 ps (run record "Outline at 66% for the
-  repaired partition").
+  session met every hold check by 10 ps (run record "Outline at 66% for the repaired partition").
+- Each routed repair pass also moves the input delays of the ports that the core clock times, which
+  the constraints count from one of the top's own registers, to where flat timing launches them.
+  The clock balance leaves the partitions' mean arrival a few ps after the top's flip-flops, more
+  at FF, so the flat reference lies that much later. The maximum moves by the difference of the late
+  arrivals at SS between the partitions' mean register and the constraints' reference register, the
+  minimum by the smaller of the differences of the early arrivals at SS and FF. On trial r24c,
+  without it, the routed repair met setup by 0.9 ps while flat timing missed it at SS by 6.4 ps on
+  57 ``rx0`` inputs of ``u_port0``, each behind an HB4 cell that the repairs before routing had put
+  there against the top's own reference. With the input delays moved and those cells taken out,
+  flat setup at SS is +8.3 ps on r25f (run record "The top's drop and the input ports' reference").
 
 The partition keeps its repairs as they were: its outputs are timed by the top, and its own hold
 buffers sit on register paths inside it.
@@ -724,7 +741,8 @@ Power plan
 - At the top, the strip has the same rails and M5 and M6 straps, M7 vertical straps run among the M7
   signals, and M8 and M9 form a mesh of 2.0 um straps, the widest that the rules allow, a pair every
   6.4 um, which leaves the 1.2 um between the rails that wide straps need. M8 and M9 carry no
-  signals. A macro grid over each partition joins M7 to the partition's M6 straps and to the mesh.
+  signals. A macro grid over each partition joins M7 to the partition's M6 straps and to the mesh;
+  its M7 straps run a pair every 2.7 um, a quarter of the core's 10.8 um pitch.
   The core's M7 straps take the offset, in quarter-micron steps, that keeps them furthest from the
   partitions' east and west edges (5.0 um, 2.58 um from the nearest edge). A strap that crossed an
   edge was cut there and joined to an M6 strap of the port band whose end lay 0.063 um under the
@@ -764,8 +782,8 @@ pad lies over two or three straps of its own rail wherever the chip's bumps fall
 - The top is fed from the pads. The early analysis takes each pad as a 16 um square source on M9.
   Sign-off takes points, the two ends and the middle of the M9 strap under each pad, which the
   top's sign-off configuration lists.
-- A partition is fed at its M6 supply pins, which the top's M7 straps cross every 5.4 um. Its own
-  sign-off feeds it over all of its M6 straps.
+- A partition is fed at its M6 supply pins, which the top's M7 straps of each rail cross every
+  2.7 um. Its own sign-off feeds it over all of its M6 straps.
 - The supply is 0.63 V (SS). M8 and M9 take the extraction rules' resistance, since the platform
   gives them none.
 
@@ -793,10 +811,12 @@ top        sign-off, final layout of run r16      779 mW    2.20%    2.08%    2.
 top        sign-off, final layout of run r17      780 mW    2.20%    2.08%    2.5%   passes
 partition  sign-off, final layout of run r23      181 mW    0.41%    0.46%    0.5%   passes
 top        early, r24's grid, sign-off partition  745 mW    0.95%    1.17%    2.5%   passes
-           power (``make ir-signoff-load``)
+           power
 top        sign-off, final layout of run r24      783 mW    2.88%    1.84%    2.5%   VDD fails
 top        sign-off, trial r24c, partition M7     783 mW    2.26%    1.73%    2.5%   passes
            at 2.7 um
+top        sign-off ``ir`` alone, run r25b        not read  2.26%    1.73%    2.5%   passes
+top        sign-off, final layout of run r25f     783 mW    2.26%    1.73%    2.5%   passes
 =========  =====================================  ========  =======  =======  =====  =======
 
 Without partitions, the top's worst point on the r12 layout was a LUT, whose 5.7 mW there counts its
@@ -820,14 +840,16 @@ the r15 mesh of 2.0 um straps a pair every 6.4 um covers about 60%, and the same
 read 2.20% and 2.08%, so the trial read low there; with the partition's 0.45% the two levels add
 to 2.65% of the 3% allowed.
 
-On r24 the top's sign-off reads 2.88% on VDD, at ``u_port3``. Sign-off's solver draws each
+On r24 the top's sign-off read 2.88% on VDD, at ``u_port3``. Sign-off's solver draws each
 partition's current at the middle and at the two end squares of each supply stripe of the
 partition's LEF, so over 80% of it enters through the vias of three columns. The partitions' M7
-grid puts a VSS strap over each centre and the nearest VDD straps 2.7 um away, which makes VDD the
-worse rail, and the figure follows where the partitions' centres fall against the bump columns
-(13.2 and 13.3 mV at 4.9 and 6.5 um, 17.0 and 18.1 mV at 19.3 and 17.7 um). The item is open as a
-tool row, and the top's early drop at the partitions' sign-off power stands in (run record "Outline
-at 66% for the repaired partition").
+grid, then a pair of straps every 5.4 um, put a VSS strap over each centre and the nearest VDD
+straps 2.7 um away, which made VDD the worse rail, and the figure followed where the partitions'
+centres fell against the bump columns (13.2 and 13.3 mV at 4.9 and 6.5 um, 17.0 and 18.1 mV at
+19.3 and 17.7 um). With the M7 pairs every 2.7 um, a strap of each rail passes within 1.35 um of any
+point of the partitions' pins, and on r25f the top's sign-off reads 2.26% and 1.73%. Added to the
+partition's 0.41% and 0.46%, the two levels drop 2.67% and 2.19% of the 3% (run record "The
+top's drop and the input ports' reference").
 
 Not analysed:
 
@@ -835,7 +857,8 @@ Not analysed:
 - the workload's sustained window alone, since sign-off averages the whole run, configuration
   included;
 - dynamic drop and decap, and current density, for which the ASAP7 technology LEF gives no limits;
-- the chip's grid above the bumps, which lies outside both shares.
+- the chip's grid above the bumps, which lies outside both shares;
+- bump columns at other places against the partitions than the model's.
 
 Verification
 ------------
@@ -896,7 +919,7 @@ clock-path slew               checked at every corner where a             requir
 No constraint file sets a clock-path slew limit yet, so the report prints the largest slew on the
 tree and the clock nets that carry it without judging them.
 
-The report was run on the final layouts of runs r23 (partition) and r24 (top), the RTL with the
+The report was run on the final layouts of runs r23 (partition) and r25f (top), the RTL with the
 ordering, containment and pool repairs in the partition outline derived at 66%. Times are late
 arrivals in ps, apart from the partition insertion, which is midway between early and late.
 
@@ -904,26 +927,27 @@ arrivals in ps, apart from the partition insertion, which is midway between earl
 figure                                         ``ntb_port``                ``ntb_top``
 =============================================  ==========================  ==========================
 die                                            218.05 x 137.16 um, 1.59:1  898.18 x 198.72 um, 4.52:1
-logic cells, LVT share of them                 101,536, 8.9%               26,227, 7.5%
+logic cells, LVT share of them                 101,536, 8.9%               27,336, 6.1%
 SLVT instances                                 0                           0
 logic cells and macros over the core           71.3%                       72.6%
-cells over the core less macros and halos      68.4%                       8.9%
+cells over the core less macros and halos      68.4%                       9.0%
 narrowest SRAM pin channel                     10.76 um                    10.77 um
 channels between partitions                                                7.74 um
-``clk`` skew at SS, FF                         15.7, 17.8                  11.9, 10.9
-``clk`` flip-flop mean at SS, FF               410.5, 216.1                694.9, 373.0
-``aclk`` against ``clk`` at SS, FF                                         1.0, -3.2
-partition insertion offset at SS, FF                                       13.0, 15.4
-largest clock slew at SS                       84.7                        65.3
+``clk`` skew at SS, FF                         15.7, 17.8                  13.6, 14.2
+``clk`` flip-flop mean at SS, FF               410.5, 216.1                692.5, 374.2
+``aclk`` against ``clk`` at SS, FF                                         2.4, -0.2
+partition insertion offset at SS, FF                                       8.0, 11.8
+largest clock slew at SS                       84.7                        80.0
 =============================================  ==========================  ==========================
 
 Every bar of the report is met at both levels. The partition's skew, 48.5 ps at SS and 30.5 ps at
 FF on run r15, is closed by the stray-register stage and the clock balance of the routed repair
 (Partition clock structure). The top's logic cells fell from 40,489 on r19 to 27,711 on r20 as its
 hold repair stopped padding the egress outputs (Hold repair at the top), which also closed flat
-timing. On r24 they are 26,227, with 3,350 hold buffers against 1,619 on r22: the first routed repair
-pass put 1,886 on the ends below its margin once the outputs were held against the reference of flat
-timing.
+timing. On r24 they were 26,227, with 3,350 hold buffers against 1,619 on r22: the first routed
+repair pass put 1,886 on the ends below its margin once the outputs were held against the reference
+of flat timing. On r25f they are 27,336, with 2,979 hold buffers, once the hold buffers of the input
+ports came out after the balance as well (Hold repair at the top).
 
 On run r05 the same report found 349 ps of skew in the partition, where one leaf carried 8 SRAM
 clock pins at 898 ps of slew. The SRAM clock pins now stay on the tree (Clock trees).

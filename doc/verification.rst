@@ -240,7 +240,7 @@ for the surviving mutants, on the repaired RTL, each with seed 1 at the 869.565 
 runs pass in about 13.2 s together. In the simulator all eleven pass as well, and some figures differ
 a little (2,342.5 Gb/s in the workload, a restart in 8 cycles in backpressure, 72,632 cycles in
 ordering and 37,277 in resets). The sign-off's bench check passed the eleven runs of the top in the
-whole sign-off of r24. The quota run's time with its new case was not measured.
+whole sign-off of r25f. The quota run's time with its new case was not measured.
 
 =============  ======  =======  ========  ================================================
 run            result  cycles   time (s)  figures
@@ -557,7 +557,7 @@ same posted history. On the clean RTL the eleven runs pass in the simulator and 
 
 With these cases the partition's whole sign-off of r23 caught 28 of 30 mutants (93.3%) and 18 of 20
 in control logic (90%), with survivors 22, 29, 98 and 99, which stay for the reasons given above, and
-the top's whole sign-off of r24 caught 29 of 30 (96.7%) and 20 of 20, with survivor 20.
+the top's whole sign-off of r25f caught 29 of 30 (96.7%) and 20 of 20, with survivor 20.
 
 Code coverage
 -------------
@@ -868,27 +868,30 @@ the ``aclk`` port (``tests/cases/flat_timing_bad.sdc``) and passes only when the
 Results
 ~~~~~~~
 
-The layouts are those of runs r23 (partition) and r24 (top), written out by the final stage of the
+The layouts are those of runs r23 (partition) and r25f (top), written out by the final stage of the
 build at 8 threads. The kit has one set of extraction rules, so both corners read the same
 parasitics. Every driver with a load was annotated, and the 46 drivers without parasitics are unused
-read data bits of the link register file and the LUTs. Each session took 11 to 15 s and up to 2.5 GB
+read data bits of the link register file and the LUTs. Each session took 15 to 21 s and up to 2.5 GB
 at 4 threads.
 
 ==========  ======  ==============  ==============  =========  ==============  ==============  =========
 mode        corner  setup WNS (ps)  setup TNS (ps)  endpoints  hold WNS (ps)   hold TNS (ps)   endpoints
 ==========  ======  ==============  ==============  =========  ==============  ==============  =========
-func        SS      6.7             0               0          31.3            0               0
-func        FF      210.7           0               0          6.5             0               0
-scan_shift  SS      6,527.8         0               0          26.9            0               0
-scan_shift  FF      6,735.9         0               0          5.6             0               0
+func        SS      8.3             0               0          15.6            0               0
+func        FF      210.2           0               0          4.5             0               0
+scan_shift  SS      6,439.5         0               0          15.6            0               0
+scan_shift  FF      6,700.5         0               0          6.2             0               0
 ==========  ======  ==============  ==============  =========  ==============  ==============  =========
 
-The worst setup path runs from the ``tx0_ready`` port to ``u_xlate0.port_tx_ready`` (+6.7 ps at SS),
-and the next ones inside the partitions (``u_cfg.win_size_log2[70]`` to
-``u_match.compare_win_hit[11]``, +8.3 ps). The worst hold is on the top's egress outputs
-(``tx0_hdr[92]``, +6.5 ps at FF in the functional mode, +5.6 ps in shift), which the top's routed
-repair holds against the reference register that this check takes among the partitions (plan, Hold
-repair at the top). On run r24b, before that, the check missed hold at FF on 24 egress outputs of
+The worst setup paths lie inside the partitions (``u_cfg.win_size_log2[70]`` to
+``u_match.compare_win_hit[11]``, +8.3 ps at SS in each). On run r24 the worst ran from the
+``tx0_ready`` port to ``u_xlate0.port_tx_ready`` (+6.7 ps), and on trial r24c from ``rx0`` inputs
+into ``u_port0`` (-6.4 ps), which the top's routed repair timed from its own reference register;
+it now moves the input delays to the reference that this check takes among the partitions (plan,
+Hold repair at the top, run record "The top's drop and the input ports' reference"). The worst hold
+is on the top's egress outputs (``tx2_data[426]``, +4.5 ps at FF in the functional mode;
+``tx1_data[235]``, +6.2 ps in shift), which the routed repair holds against that reference as well.
+On run r24b, before that, the check missed hold at FF on 24 egress outputs of
 ``u_xlate1`` by up to 2.3 ps (functional) and 2.2 ps (shift) (run record "Outline at 66% for the
 repaired partition"). On run r20 of release 1.1 the check gave setup +7.2 ps at SS and hold +7.1 ps
 (functional) and +8.1 ps (shift) at FF. On run r19 it missed setup at SS by 26.0 ps on 183 egress
