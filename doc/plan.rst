@@ -685,8 +685,9 @@ the routed repair times the ports against the reference of flat timing:
   session met every hold check by 10 ps (run record "Outline at 66% for the repaired partition").
 - Each routed repair pass also moves the input delays of the ports that the core clock times, which
   the constraints count from one of the top's own registers, to where flat timing launches them.
-  The clock balance leaves the partitions' mean arrival a few ps after the top's flip-flops, more
-  at FF, so the flat reference lies that much later. The maximum moves by the difference of the late
+  The clock balance leaves the partitions' mean arrival a few ps from that of the top's flip-flops
+  (on r25f 3.6 ps before it at SS and 9.5 ps after it at FF), so the flat reference lies that far
+  from the constraints' reference register. The maximum moves by the difference of the late
   arrivals at SS between the partitions' mean register and the constraints' reference register, the
   minimum by the smaller of the differences of the early arrivals at SS and FF. On trial r24c,
   without it, the routed repair met setup by 0.9 ps while flat timing missed it at SS by 6.4 ps on
