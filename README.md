@@ -49,7 +49,7 @@ r23's final DEF again; the partition's whole sign-off ran at commit f1acf89 and 
   budgets from the mean arrival of the top's own registers, about 9 ps at FF before, and 3 ps at SS
   after, the mean of all registers that the sign-off uses (integration notes, Clocks); the simulator
   exits 0 when the top bench prints its failure verdict, so the verdict lines decide; the landing
-  check took 46.0 minutes on a clean clone (Building), against the 30 that CI aims at.
+  check took 46.0 and 41.8 minutes on clean clones (Building), against the 30 that CI aims at.
 
 Targets and results
 -------------------
@@ -128,11 +128,12 @@ beside synthesis and layout, which keep 8 threads, and then the checks on the fi
 lanes. On a clean clone of commit 1659db2, with an empty HOME and 8 threads, the landing check
 passed 28 of 28 steps in 46.0 minutes, against the 30 that CI aims at, and its build gave the final
 DEFs of r23 and r25f byte for byte. That run shared the machine with the top's whole sign-off (8
-jobs) and the own checks; its function sign-off of the top took the whole 46.0 minutes. The function
-sign-off of the top (6 jobs), whose mutant check takes most of its time, runs beside the flow and
-the checks on the final layouts and is the longest step; alone on the machine it took 40.8 minutes
-on commit f62381b. CI time stays open: the project found no way to shorten that step other than
-leaving it out of the landing check.
+jobs) and the own checks; its function sign-off of the top took the whole 46.0 minutes. On a clean
+clone of commit c4112ef, with no other run of the project on the machine, it passed 28 of 28 in
+41.8 minutes, with the same final DEFs. The function sign-off of the top (6 jobs), whose mutant
+check takes most of its time, runs beside the flow and the checks on the final layouts and is the
+longest step, the whole run long. CI time stays open: the project found no way to shorten that step
+other than leaving it out of the landing check.
 
 Sign-off is the machine's `signoff` command, configured in `signoff/ntb_port.toml` and
 `signoff/ntb_top.toml` with the specification's locked limits. Only `SIGNOFF PASS` is signed off.
